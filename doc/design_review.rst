@@ -207,3 +207,60 @@ on RTL still has to be repeated on the final netlist.
        sweep, BIST and the drain (section 2.3).
      - run ``ahb``
      - passed on RTL in R1
+
+The top floorplan was changed after the first review, when the capture RAMs
+were stood upright in two facing pairs (specification, section 7.4). The
+changed floorplan and the sections that it touches were reviewed again in
+the same way, from the requirements and the specification alone. The four
+findings of that review are given in the following table.
+
+.. list-table:: Review findings on the upright capture RAMs
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - U1
+     - The early clock-gate tap of section 6.3 was stated for the bank
+       macros only. A capture RAM asks for 0.95 to 1.04 ns of data hold at
+       the slow corner and 0.37 to 0.40 ns at the fast corner, and with
+       its launching flop on the same latency the slack is -0.73 ns and
+       -0.30 ns on up to 424 pins. A lead of 0.30 ns at the fast corner is
+       about 0.58 ns at the slow corner and leaves -0.15 ns there.
+     - medium
+     - The capture RAM gates get the same lead as the bank gates, and hold
+       buffers close the rest at the slow corner (section 6.3).
+     - hold at both corners in the top's timing runs, capture RAM pins
+     - open
+   * - U2
+     - Section 9.4 named the run from the slot to ``u_partition1`` as the
+       longest. ``cfg_busy`` of ``u_partition2`` runs about 5.3 mm to the merge
+       and ``cfg_drain_start`` back, about 4.8 ns, which leaves about 1.1 ns
+       of slack and not 4 ns.
+     - low
+     - Section 9.4 is restated with the 5.3 mm run. The timing still
+       passes, so the placement is kept.
+     - setup at the slow corner in the top's timing runs
+     - open
+   * - U3
+     - A constant readout pin pitch of 1.2 um is off the 0.42 um track grid,
+       and three tracks (1.26 um) for 33 pins need 40.3 um, more than the
+       40 um mouth of ``C``.
+     - low
+     - The pins stand on tracks at least two tracks apart, as the pin
+       placement already does (section 7.4).
+     - floorplan check in CI, pin sides; routing of the top
+     - open
+   * - U4
+     - Section 8.1 said that the SRAM supply pins run upright. Turned by
+       R90 or MXR90, the capture RAMs' Metal4 supply pins run east to west,
+       and ``VDDARRAY!`` was not named in the plan.
+     - low
+     - Section 8.1 is corrected. The upright TopMetal1 straps land on the
+       pins through via stacks, and ``VDDARRAY!`` joins ``VDD``.
+     - sign-off ``grid`` and ``ir`` of the top
+     - open

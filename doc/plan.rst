@@ -541,11 +541,13 @@ corner, at the slews expected here, while their setup is negative (-0.2 to
 registers with no logic between. The skew goes the other way from the
 plan's first remedy. The launching registers have only about 0.1 ns of hold
 to give on their own inputs, so a later clock on them would move the
-failures there. Each bank macro's clock gate is instead fed from a tree net
-that arrives at least 0.30 ns earlier at the fast corner, which costs nothing
-on a path with almost the whole period free and also lengthens the read
-path's window. Hold buffers are added only where the skew is not enough,
-because buffers would add to the crowding at the macro edge (run R4).
+failures there. Each bank macro's clock gate and each capture RAM's clock
+gate is instead fed from a tree net that arrives at least 0.30 ns earlier at
+the fast corner, which costs nothing on a path with almost the whole period
+free and also lengthens the read path's window. The same lead is about 0.58
+ns at the slow corner, where up to 1.0 ns is asked, so hold buffers close
+the rest. They are added only where the skew is not enough, because buffers
+would add to the crowding at the macro edge (run R4).
 
 7 Floorplan
 ===========
@@ -669,11 +671,12 @@ the slot overflowed at global route (run R6). Upright, those buses cross
 them on Metal5 (run R8). The sample scaler sits at the west edge of the
 slot with the sample pins, and the register file and the TAP sit at its
 north edge with their pins. The RAMs take 37% of the slot, and the top's
-own cells would bring it to about 70% if all of them sat there
-(estimate). The readout merge lies in the east end of ``C``, above the
+own cells, at 26.3 um2 a scan cell and 2.8% of buffers, would bring it to
+about 74% if all of them sat there (estimate). The readout merge lies in the east end of ``C``, above the
 keep-out, and the 66 readout pins lie on the east edge at the mouth of
-``C``. Spread over Metal3 and Metal5 they need a pitch of 1.2 um in the 40
-um mouth.
+``C``. Spread over Metal3 and Metal5 they stand on tracks at least two
+tracks (0.84 um) apart, which gives each layer 94 tracks in the 40 um mouth
+for 33 pins.
 
 The keep-out takes no cells, no wiring below TopMetal2 and no power taps.
 Its lower layers are blocked for placement and routing.
@@ -704,8 +707,11 @@ The grid layers of each level are given in the following table.
                     straight on the capture RAMs' Metal4 pins
    ================ =========================================== =========================================
 
-The SRAM supply pins run upright on Metal4 and are crossed by Metal5
-stripes. No grid below Metal5 lies over a macro. Signals route on Metal1
+The bank supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on
+Metal4 and are crossed by Metal5 stripes. The upright capture RAMs turn
+the same pins east to west, so the upright TopMetal1 straps cross them and
+land on them through via stacks. ``VDDARRAY!`` joins ``VDD`` at both
+levels. No grid below Metal5 lies over a macro. Signals route on Metal1
 to TopMetal1 at both levels. The top bridges the partition TopMetal1
 straps across ``C``, and its TopMetal2 crosses the keep-out.
 
@@ -835,10 +841,13 @@ and that half period is split equally. ``test_mode`` is static and held by
 case analysis.
 
 At most 3 ns of the period is spent inside the partition on any port path,
-and the top has the other 7 ns. The longest channel run, from the slot to
+and the top has the other 7 ns. The longest segment run, from the slot to
 the input group of ``u_partition1``, is about 2.2 mm and takes about 2 ns
-with a repeater every 0.5 mm (estimate). The top side of such a path then
-keeps about 4 ns of slack after uncertainty and derate.
+with a repeater every 0.5 mm (estimate). The longest run of all is
+``cfg_busy`` of ``u_partition2``, from its input group at the west end of
+the die to the merge at the east end of ``C``, about 5.3 mm or 4.8 ns, and
+``cfg_drain_start`` returns the same way. Such a path keeps about 1.1 ns of
+slack after uncertainty and derate (estimate).
 
 9.5 Channel C
 -------------

@@ -36,7 +36,23 @@ puts $summary [slack_summary "routed   "]
 # clock tree, so the hold margin here is wider than at global route.
 set hold_margin_ns  0.06
 set setup_margin_ns 0.03
-set repair_needed [expr {[worst_slack -corner fast -min] < $hold_margin_ns || \
+# Register clock pins at the end of a long leaf wire reach up to 160
+# ps at the typical corner against the limit of 150 ps. Each pin over
+# 170 ps at the slow corner, about 134 ps at the typical one, gets a
+# buffer of its own beside it.
+set clock_slew_ns 0.170
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] > $clock_slew_ns} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts "register clock pins over $clock_slew_ns ns: [llength $slow_clock_pins]"
+
+set repair_needed [expr {[llength $slow_clock_pins] > 0 || \
+                         [worst_slack -corner fast -min] < $hold_margin_ns || \
                          [worst_slack -corner slow -min] < $hold_margin_ns || \
                          [worst_slack -corner slow -max] < $setup_margin_ns || \
                          [sta::max_slew_violation_count] > 0 || \
@@ -50,6 +66,17 @@ if {$repair_needed} {
 
   remove_fillers
   global_route -start_incremental
+
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_count 0
+  foreach pin $slow_clock_pins {
+    incr clock_count
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] sink_x sink_y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]] \
+      -buffer_name eco_clock_buffer_$clock_count -net_name eco_clock_$clock_count
+  }
+
   unset_case_analysis [get_ports scan_en]
 
   # Routed nets longer than their global routes break slew limits

@@ -180,6 +180,13 @@ while {[check_antennas] > 0 && $round < 3} {
   incr round
 }
 check_antennas -report_file $report_dir/route_antennas.txt
+set drc_file [open $drc_report]
+set markers [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+if {$markers > 0} {
+  write_db $build_dir/route_violations.odb
+  error "detailed routing left $markers violations, see $drc_report"
+}
 
 # --------------------------------------------------------------
 # Fill

@@ -1,0 +1,247 @@
+# ==============================================================
+# eco.tcl  timing repair on the extracted routed top
+# ==============================================================
+
+source [file join [file dirname [info script]] session.tcl]
+set ::clock_tree_built 1
+set eco_input  $build_dir/route.odb
+set eco_spef   $build_dir/route.spef
+set eco_output $build_dir/eco.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set eco_input  $::env(ECO_INPUT)
+  set eco_spef   $::env(ECO_SPEF)
+  set eco_output $::env(ECO_OUTPUT)
+}
+set eco_name [file rootname [file tail $eco_output]]
+open_stage $eco_input
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set displacement {1000 1000}
+
+set_routing_layers -signal Metal1-TopMetal1
+set_global_routing_layer_adjustment Metal1    0.40
+set_global_routing_layer_adjustment Metal2    0.25
+set_global_routing_layer_adjustment Metal3    0.15
+set_global_routing_layer_adjustment Metal4    0.10
+set_global_routing_layer_adjustment Metal5    0.05
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# --------------------------------------------------------------
+# Extracted timing
+# --------------------------------------------------------------
+# The parasitics come from a session of their own, because extraction
+# drops the router's patches from the database it runs on.
+read_spef $eco_spef
+
+proc slack_summary {label} {
+  set line $label
+  foreach corner {slow fast} {
+    append line [format "  %s setup %7.3f hold %7.3f" $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+  return $line
+}
+
+set summary [open $report_dir/${eco_name}_summary.txt w]
+puts $summary [slack_summary "routed   "]
+
+# --------------------------------------------------------------
+# Port register balance
+# --------------------------------------------------------------
+# Sign-off holds each register on a port path within 0.5 ns of its
+# clock's mean arrival (0.6 ns for hclk) at every corner. The tree is
+# balanced on estimated parasitics, and once routed the readout
+# registers at the east end of C arrive up to 0.8 ns early, while a
+# few sample registers at the west edge of the slot arrive 0.9 ns late
+# at the slow corner. Early registers get a clock buffer a round, one
+# for each leaf net. For late ones the buffer above their leaf is
+# sized up, which sharpens the slew into the leaf.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+set port_rounds 6
+set upsize {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+# The registers are named first and judged after both searches,
+# because a path list is freed by the next timing query
+proc port_register_pins {clock} {
+  set names {}
+  foreach path [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set found {}
+  foreach name [dict keys $names] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq "" || [[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock]} continue
+    if {$clock in [lmap c [get_property $clock_pin clocks] {get_full_name $c}]} {
+      lappend found [get_full_name $clock_pin]
+    }
+  }
+  return $found
+}
+
+set port_moves 0
+foreach {clock limit_ns} {clk_smp 0.30 hclk 0.45} {
+  set pins [port_register_pins $clock]
+  foreach round [lrange {1 2 3 4 5 6 7 8} 0 [expr {$port_rounds - 1}]] {
+    set mean_slow [mean_clock_arrival $clock slow]
+    set mean_fast [mean_clock_arrival $clock fast]
+    set early {}
+    set late {}
+    foreach name $pins {
+      set pin [get_pins $name]
+      set slow_offset [expr {[get_property $pin arrival_max_rise] - $mean_slow}]
+      set fast_offset [expr {[get_property $pin arrival_min_rise] - $mean_fast}]
+      if {min($slow_offset, $fast_offset) < -$limit_ns && max($slow_offset, $fast_offset) < $limit_ns / 2} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $name
+      } elseif {max($slow_offset, $fast_offset) > $limit_ns && min($slow_offset, $fast_offset) > -$limit_ns / 2} {
+        lappend late $name
+      }
+    }
+    puts [format "%s port registers round %d: %d pins, mean %.3f / %.3f ns, %d leaf nets early, %d pins late" \
+      $clock $round [llength $pins] $mean_slow $mean_fast [dict size $early] [llength $late]]
+    if {![dict size $early] && ![llength $late]} break
+
+    dict for {net group} $early {
+      incr port_moves
+      set x 0.0
+      set y 0.0
+      foreach name $group {
+        lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] sink_x sink_y
+        set x [expr {$x + double($sink_x) / $dbu / [llength $group]}]
+        set y [expr {$y + double($sink_y) / $dbu / [llength $group]}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $group] -location [list $x $y] \
+        -buffer_name port_balance_buffer_$port_moves -net_name port_balance_$port_moves
+    }
+
+    set sized {}
+    foreach name $late {
+      set leaf [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+      if {$leaf eq "NULL"} continue
+      set parent_input [[$leaf getInst] findITerm A]
+      if {$parent_input eq "NULL"} continue
+      set parent [[$parent_input getNet] getFirstOutput]
+      if {$parent eq "NULL"} continue
+      foreach driver [list [$parent getInst] [$leaf getInst]] {
+        set master [[$driver getMaster] getName]
+        if {![dict exists $upsize $master] || [dict exists $sized [$driver getName]]} continue
+        dict set sized [$driver getName] 1
+        incr port_moves
+        $driver swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+        break
+      }
+    }
+  }
+}
+puts "port register balance: $port_moves moves"
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+# Sign-off extracts the fast corner with less wire RC than this
+# nominal extraction, so the hold margin is wider than at global
+# route.
+set hold_margin_ns  0.06
+set setup_margin_ns 0.03
+# A register clock pin over 170 ps at the slow corner, about 134 ps
+# at the typical one against the limit of 150 ps, gets a buffer of its
+# own beside it.
+set clock_slew_ns 0.170
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] > $clock_slew_ns} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts "register clock pins over $clock_slew_ns ns: [llength $slow_clock_pins]"
+
+set clock_count 0
+foreach pin $slow_clock_pins {
+  incr clock_count
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] sink_x sink_y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]] \
+    -buffer_name eco_clock_buffer_$clock_count -net_name eco_clock_$clock_count
+}
+# New nets have no parasitics here, and a buffer sized for a bare
+# pin load then drives the routed wire (a sg13g2_buf_1 took 1.1 ns on
+# 0.24 pF). The smallest buffers are barred from the slew and
+# capacitance repair, and setup is repaired by sizing and pin swaps
+# alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement -max_displacement $displacement
+
+# Every net of a new, resized or moved cell loses its wires and is
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+set drc_report $report_dir/${eco_name}_drc.rpt
+detailed_route \
+  -output_drc            $drc_report \
+  -verbose               1
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp
+  detailed_route \
+    -output_drc            $drc_report \
+    -verbose               1
+  incr round
+}
+check_antennas -report_file $report_dir/${eco_name}_antennas.txt
+set drc_file [open $drc_report]
+set markers [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+if {$markers > 0} {
+  write_db $build_dir/${eco_name}_violations.odb
+  error "the rerouted top keeps $markers routing violations, see $drc_report"
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+puts $summary "repaired, routed timing in the next stage's summary"
+close $summary
+
+write_db $eco_output
