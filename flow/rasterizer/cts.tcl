@@ -4,6 +4,12 @@
 
 source [file join [file dirname [info script]] session.tcl]
 open_stage $build_dir/placed.odb
+
+# The platform estimates clock wires at 2.49 ohm/um, a Metal2 figure.
+# The top's trunks run millimetres along C and route on Metal3 and
+# above, where Metal4 has 0.63 ohm/um, and with the stock figure the
+# routed readout registers arrived 0.45 ns before their estimate.
+set_wire_rc -clock -layer Metal4
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]

@@ -19,13 +19,46 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set displacement {1000 1000}
 
-set_routing_layers -signal Metal1-TopMetal1
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 set_global_routing_layer_adjustment Metal1    0.40
 set_global_routing_layer_adjustment Metal2    0.25
 set_global_routing_layer_adjustment Metal3    0.15
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
+
+# --------------------------------------------------------------
+# Stubborn router violations
+# --------------------------------------------------------------
+# After an ECO the router can stall on one or two shorts for dozens of
+# iterations. The nets named in the report lose their wires and are
+# routed again, up to twice, and the count of what is left is returned.
+proc reroute_violations {drc_report} {
+  set block [ord::get_db_block]
+  foreach attempt {1 2} {
+    set drc_file [open $drc_report]
+    set text [read $drc_file]
+    close $drc_file
+    if {[regexp -all {violation type} $text] == 0} {
+      return 0
+    }
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]]
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "reroute round $attempt: [llength $names] nets in violations"
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  set drc_file [open $drc_report]
+  set markers [regexp -all {violation type} [read $drc_file]]
+  close $drc_file
+  return $markers
+}
 
 # --------------------------------------------------------------
 # Extracted timing
@@ -95,7 +128,7 @@ proc port_register_pins {clock} {
 }
 
 set port_moves 0
-foreach {clock limit_ns} {clk_smp 0.30 hclk 0.45} {
+foreach {clock limit_ns} {clk_smp 0.40 hclk 0.50} {
   set pins [port_register_pins $clock]
   foreach round [lrange {1 2 3 4 5 6 7 8} 0 [expr {$port_rounds - 1}]] {
     set mean_slow [mean_clock_arrival $clock slow]
@@ -182,13 +215,13 @@ foreach pin $slow_clock_pins {
 }
 # New nets have no parasitics here, and a buffer sized for a bare
 # pin load then drives the routed wire (a sg13g2_buf_1 took 1.1 ns on
-# 0.24 pF). The smallest buffers are barred from the slew and
+# 0.24 pF). The smallest buffer is barred from the slew and
 # capacitance repair, and setup is repaired by sizing and pin swaps
 # alone.
 unset_case_analysis [get_ports {test_mode scan_en}]
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -215,7 +248,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# The east end of C is full, and the rerouted nets there may leave
+# some global overflow for the detailed router, which must end clean.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
 set drc_report $report_dir/${eco_name}_drc.rpt
 detailed_route \
@@ -230,9 +265,7 @@ while {[check_antennas] > 0 && $round < 3} {
   incr round
 }
 check_antennas -report_file $report_dir/${eco_name}_antennas.txt
-set drc_file [open $drc_report]
-set markers [regexp -all {violation type} [read $drc_file]]
-close $drc_file
+set markers [reroute_violations $drc_report]
 if {$markers > 0} {
   write_db $build_dir/${eco_name}_violations.odb
   error "the rerouted top keeps $markers routing violations, see $drc_report"

@@ -13,7 +13,7 @@ VIEW_FILES      = $(PARTITION_VIEWS)/raster_partition.lef $(PARTITION_VIEWS)/ras
 
 export PARTITION_VIEWS
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-route-fails top-eco top-eco2 top-final top-ir top-clean
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-route-fails top-eco top-final top-ir top-clean
 
 # --------------------------------------------------------------
 # Stages
@@ -78,18 +78,8 @@ top-eco: top-route
 	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
-# A second round repairs what the first round's own routing moved
-top-eco2: top-eco
-	$(STAGE) $(TOP_BUILD)/eco.spef $(TOP_BUILD)/eco.odb $(TOP_FLOW)/extract.tcl -- \
-	  env EXTRACT_DB=$(TOP_BUILD)/eco.odb EXTRACT_SPEF=$(TOP_BUILD)/eco.spef \
-	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
-	$(STAGE) $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef \
-	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
-	  bash -o pipefail -c 'env ECO_INPUT=$(TOP_BUILD)/eco.odb ECO_SPEF=$(TOP_BUILD)/eco.spef ECO_OUTPUT=$(TOP_BUILD)/eco2.odb \
-	    $(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco2.log'
-
-top-final: top-eco2
-	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/final.tcl \
+top-final: top-eco
+	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log'
 	@test -f $(PARTITION_GDS) || { echo "top-final: no partition GDS at $(PARTITION_GDS), run partition-final first" >&2; exit 1; }
