@@ -32,7 +32,7 @@ PARTITION_SYNTH = $(PARTITION_BUILD)/orfs/results/ihp-sg13g2/raster_partition/ba
 PARTITION_RTL   = $(REPO_ROOT)/rtl/partition $(REPO_ROOT)/rtl/common
 
 .PHONY: partition-synth partition-floorplan partition-scan partition-pdn partition-place \
-        partition-cts partition-route partition-eco partition-electrical partition-final partition-views partition-check \
+        partition-cts partition-route partition-eco partition-final partition-views partition-check \
         partition-check-fails partition-clean
 
 partition-synth:
@@ -85,16 +85,8 @@ partition-eco: partition-route
 	  $(PARTITION_FLOW)/eco.tcl $(PARTITION_FLOW)/session.tcl $(PARTITION_FLOW)/func.sdc -- \
 	  bash -c '$(OPENROAD) $(PARTITION_FLOW)/eco.tcl 2>&1 | tee $(PARTITION_BUILD)/eco.log'
 
-partition-electrical: partition-eco
-	$(STAGE) $(PARTITION_BUILD)/eco.spef $(PARTITION_BUILD)/eco.odb $(PARTITION_FLOW)/extract.tcl -- \
-	  env EXTRACT_DB=$(PARTITION_BUILD)/eco.odb EXTRACT_SPEF=$(PARTITION_BUILD)/eco.spef \
-	  $(OPENROAD) $(PARTITION_FLOW)/extract.tcl
-	$(STAGE) $(PARTITION_BUILD)/electrical.odb $(PARTITION_BUILD)/eco.odb $(PARTITION_BUILD)/eco.spef \
-	  $(PARTITION_FLOW)/electrical.tcl $(PARTITION_FLOW)/session.tcl $(PARTITION_FLOW)/func.sdc -- \
-	  bash -c 'set -o pipefail && $(OPENROAD) $(PARTITION_FLOW)/electrical.tcl 2>&1 | tee $(PARTITION_BUILD)/electrical.log'
-
-partition-final: partition-electrical
-	$(STAGE) $(PARTITION_FINAL)/final.odb $(PARTITION_BUILD)/electrical.odb $(PARTITION_FLOW)/final.tcl \
+partition-final: partition-eco
+	$(STAGE) $(PARTITION_FINAL)/final.odb $(PARTITION_BUILD)/eco.odb $(PARTITION_FLOW)/final.tcl \
 	  $(PARTITION_FLOW)/session.tcl $(PARTITION_FLOW)/func.sdc -- \
 	  bash -c '$(OPENROAD) $(PARTITION_FLOW)/final.tcl 2>&1 | tee $(PARTITION_BUILD)/final.log'
 	$(STAGE) $(PARTITION_FINAL)/final.gds $(PARTITION_FINAL)/final.odb -- \

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 set ::clock_tree_built 1
-open_stage $build_dir/electrical.odb
+open_stage $build_dir/eco.odb
 global_connect
 
 # --------------------------------------------------------------
