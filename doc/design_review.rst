@@ -76,8 +76,9 @@ on RTL still has to be repeated on the final netlist.
      - flat static IR analysis, both rails, at the floorplan and at each
        routed build
      - floorplan estimate 1.26% in R1; flat analysis of the placed top
-       with an estimated top power 0.59% and 0.75% (trial, R7); routed
-       top open (R6)
+       with an estimated top power 0.59% and 0.75% (trial, R7); flat
+       analysis of the routed die 0.646% (VDD) and 0.607% (VSS) at 1.25
+       times the virus power (R11)
    * - 5
      - With ``readout_ready`` low for one cycle in mid-drain, eight or nine
        counters per lane were in flight with room for two, and those
@@ -141,8 +142,9 @@ on RTL still has to be repeated on the final netlist.
      - global-route congestion map of the top, with the use of ``C`` in
        the run record
      - failed in R6: overflow of about 10,700 over the capture RAMs and at
-       the east end of ``C``; no overflow in R8 with upright RAMs, detailed
-       route open
+       the east end of ``C``; no overflow in R8 with upright RAMs; routed
+       in R11 without overflow, with five Metal5 shorts over a capture RAM
+       that the ECO stage left
    * - 11
      - A partition had a single BIST fail flag, so a failing bank could not
        be named, although a flag per macro was promised.
@@ -235,7 +237,8 @@ findings of that review are given in the following table.
      - The capture RAM gates get the same lead as the bank gates, and hold
        buffers close the rest at the slow corner (section 6.3).
      - hold at both corners in the top's timing runs, capture RAM pins
-     - open
+     - met in R11: at every corner the only hold miss of the functional
+       mode is one merge scan path, and no capture RAM pin misses
    * - U2
      - Section 9.4 named the run from the slot to ``u_partition1`` as the
        longest. ``cfg_busy`` of ``u_partition2`` runs about 5.3 mm to the merge
@@ -245,7 +248,9 @@ findings of that review are given in the following table.
      - Section 9.4 is restated with the 5.3 mm run. The timing still
        passes, so the placement is kept.
      - setup at the slow corner in the top's timing runs
-     - open
+     - met in R11: the slow-corner setup misses are all on the
+       ``readout_ready`` paths, and the long ``cfg_busy`` and
+       ``cfg_drain_start`` runs pass
    * - U3
      - A constant readout pin pitch of 1.2 um is off the 0.42 um track grid,
        and three tracks (1.26 um) for 33 pins need 40.3 um, more than the
@@ -254,7 +259,8 @@ findings of that review are given in the following table.
      - The pins stand on tracks at least two tracks apart, as the pin
        placement already does (section 7.4).
      - floorplan check in CI, pin sides; routing of the top
-     - open
+     - passed in R11 (floorplan check in CI, and no router violation at
+       the mouth of ``C``)
    * - U4
      - Section 8.1 said that the SRAM supply pins run upright. Turned by
        R90 or MXR90, the capture RAMs' Metal4 supply pins run east to west,
@@ -263,4 +269,4 @@ findings of that review are given in the following table.
      - Section 8.1 is corrected. The upright TopMetal1 straps land on the
        pins through via stacks, and ``VDDARRAY!`` joins ``VDD``.
      - sign-off ``grid`` and ``ir`` of the top
-     - open
+     - passed in R11 (sign-off ``grid`` and ``ir``, whole run)

@@ -11,9 +11,9 @@ Run R9: partition clock and slew fixes
 
 Run R9 takes the partition from the floorplan to GDS again with the two
 fixes that R5 called for (``make partition-final``, eight threads), and
-adds a second repair round on extracted parasitics for the slew misses
+tried a second repair round on extracted parasitics for the slew misses
 that the first round's own routing made (four threads). Its views are the
-ones that the top of run R10 was built on.
+ones that the top of run R11 was built on.
 
 2 Causes and fixes
 ==================
@@ -30,10 +30,13 @@ ones that the top of run R10 was built on.
   since the buffers sit in the crowded band between the banks.
 * Signal slew. After that rerouting one net (``_08714_/Y``) carried
   507 fF against 300 fF, and seven pins were over the slew limit at the
-  slow corner, the worst at 3.36 ns against 2.51 ns. A separate stage
-  (``electrical.tcl``) repairs slew and load only, on the extracted ECO
-  database, with the smallest buffer barred because new nets have no
-  parasitics in that session.
+  slow corner, the worst at 3.36 ns against 2.51 ns. Its six loads span
+  about 290 x 120 um, so the route is about six times the span. A
+  separate stage that repaired slew and load only, on the extracted ECO
+  database, inserted 12 buffers on eight other nets, rerouted 78 nets in
+  40 minutes and left this net as it was. That stage was taken out again,
+  and the final stage reads the first ECO round, which reproduced the
+  final database and views byte for byte.
 
 3 Result
 ========
@@ -67,5 +70,32 @@ and after are given in the following table (ns, sign-off extraction).
    ================================ ============== ==============
 
 Hold fell from +0.054 to +0.022 ns, because the clock-pin buffers move
-the latest leaves by about 60 ps. The electrical round's result is in
-section 4.
+the latest leaves by about 60 ps.
+
+4 Whole sign-off run
+====================
+
+The whole run on the same GDS (``signoff run signoff/raster_partition.toml
+-j 6 --record``) gave ``SIGNOFF OPEN``: 27 checks pass, and only
+``electrical`` is open, on the one net above. ``runs/signoff.csv`` holds its
+figures as ``--record`` wrote them.
+
+.. table:: Partition R9, sign-off figures
+
+   ================================ ===================================
+   Figure                           Value
+   ================================ ===================================
+   setup, slow corner               +0.230 ns
+   hold, fast corner                +0.022 ns
+   clock latency, port skew         2.42 ns, 0.279 ns
+   worst clock pin slew, typical    123.5 ps
+   standard-cell area               230,940 um2, 12,694 placed cells
+   utilization                      55.5%
+   power at virus activity          32.3 mW
+   DRC (kit deck), LVS              0, passed
+   IR drop at virus power           0.016% (VDD), 0.012% (VSS), limit 0.4%
+   gate-level runs, mutants         24 of 24, 96.7% and 95%
+   ================================ ===================================
+
+What remains is the one over-long net. A fix would reroute it alone, or
+buffer it by hand, as a scripted ECO on the routed database.

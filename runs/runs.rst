@@ -78,7 +78,8 @@ A dash marks a figure that the stage reached does not give.
      - --
      - --
      - --
-     - --   * - R8
+     - --
+   * - R8
      - rasterizer
      - global route without overflow; repair at global route stopped
      - +0.085
@@ -87,9 +88,37 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - --
      - --
+   * - R9
+     - raster_partition
+     - GDS and a whole sign-off run (OPEN: 27 passed, 1 open)
+     - +0.230
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 230,940
+   * - R10
+     - rasterizer
+     - GDS on R5's views, trial; ECO degraded setup
+     - -1.442
+     - -86.2
+     - -0.129
+     - 0
+     - 0
+     - --
+   * - R11
+     - rasterizer
+     - GDS and a whole sign-off run (FAIL: 20 passed, 7 open, 3 failed)
+     - -0.807
+     - -47.5
+     - -0.053
+     - 0
+     - 5 shorts
+     - 395,514
 
-R5 figures come from the sign-off command's own extraction.
-``runs/signoff.csv`` holds R5's main figures as ``signoff run --record``
+R5, R9 and R11 figures come from the sign-off command's own extraction,
+and R10's from the flow's final stage.
+``runs/signoff.csv`` holds the main figures of R9 and R11 as ``signoff run --record``
 wrote them, and later whole runs are compared with it. R6 and R8 figures are
 from the clock-tree stage on estimated parasitics.
 
@@ -112,3 +141,10 @@ Records:
   a routed layout.
 * ``r8-top-upright-rams.rst``: the capture RAMs stood upright and the top's
   route reserves lowered, which clears the global-route overflow.
+* ``r9-partition-second-pass.rst``: the partition with the clock-pin and
+  macro-pin fixes, the over-long net that the ECO left, and its whole
+  sign-off run.
+* ``r10-top-routed-trial.rst``: the first routed top, the cause of R8's
+  stop, and the port-register skew of the routed tree.
+* ``r11-top-first-pass.rst``: the top to GDS, its whole sign-off run and
+  the project's own checks on both levels.

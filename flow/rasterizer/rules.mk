@@ -78,10 +78,15 @@ top-eco: top-route
 	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
+# The final stage reads the ECO database. When the ECO stops on
+# router violations, TOP_FINAL_INPUT may name the database that it
+# saved, so that a sign-off run shows them.
+TOP_FINAL_INPUT ?= $(TOP_BUILD)/eco.odb
+
 top-final: top-eco
-	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl \
+	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_FINAL_INPUT) $(TOP_FLOW)/final.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
-	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log'
+	  bash -o pipefail -c 'env FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log'
 	@test -f $(PARTITION_GDS) || { echo "top-final: no partition GDS at $(PARTITION_GDS), run partition-final first" >&2; exit 1; }
 	$(STAGE) $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.odb $(PARTITION_GDS) -- \
 	  bash -o pipefail -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
