@@ -30,3 +30,9 @@ name = "tck"
 modes = ["shift"]
 period_ns = 50
 uncertainty_ns = [0.05, 1.5]
+
+# Outline: 53% utilization of cells and banks, about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 2410000
+max = 2490000

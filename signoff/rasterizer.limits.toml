@@ -33,7 +33,7 @@ uncertainty_ns = [0.05, 0.6]
 
 [[timing.clock]]
 name = "tck"
-modes = ["func", "shift", "mbist"]
+modes = ["func", "shift", "capture", "mbist"]
 period_ns = 50
 uncertainty_ns = [0.05, 1.5]
 
@@ -65,3 +65,8 @@ max = 512.5
 [[goal]]
 figure = "bench_readout_cycles"
 max = 8192
+
+# Outline: two partition rows, the logic slot and 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 12600000
