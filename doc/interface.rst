@@ -66,6 +66,7 @@ counted from the mean clock arrival at the port registers.
    ``tms``                 in    tck        north   test mode select
    ``tdi``                 in    tck        north   test data in
    ``tdo``                 out   tck        north   test data out, changes on the falling edge of ``tck``, 0 outside shift
+   ``tdo_enable``          out   tck        north   output enable of the ``tdo`` pad, 1 while ``tdo`` carries shifted data
    ``test_mode``           in    static     north   1 selects ``tck`` on every clock root and bypasses reset synchronizers
    ``scan_en``             in    tck        north   scan shift enable
    ``scan_in[7:0]``        in    tck        north   scan chain inputs
@@ -430,8 +431,34 @@ through BIST exit and a TAP reset, and ``rst_smp_n`` clears them. A march
 that an exit cuts short is not reported, and ``DONE`` stays 0.
 
 Entering Test-Logic-Reset, through ``trst_n`` or with ``tms`` held at 1,
-sets ``ENABLE`` to 0 and selects ``IDCODE``. ``tdo`` is 0 outside the
-Shift-IR and Shift-DR states, because the TAP has no output enable.
+sets ``ENABLE`` to 0 and selects ``IDCODE``.
+
+``tdo`` and ``tdo_enable`` are registered together on the falling edge of
+``tck``. Each falling edge loads them from the TAP state that the
+preceding rising edge has entered, as given in the following table.
+
+.. table:: ``tdo`` and ``tdo_enable`` after a falling edge of ``tck``
+
+   ====================================== ================================== ==============
+   TAP state at the falling edge          ``tdo``                            ``tdo_enable``
+   ====================================== ================================== ==============
+   Shift-IR                               bit 0 of the instruction shift     1
+   Shift-DR                               bit 0 of the selected register     1
+   any other state                        0                                  0
+   ``trst_n`` low                         0, at once                         0, at once
+   ====================================== ================================== ==============
+
+``tdo_enable`` therefore rises on the first falling edge in Shift-IR or
+Shift-DR and falls on the falling edge after the rising edge that leaves
+it (Exit1-IR or Exit1-DR). After ``trst_n`` rises it stays 0 until the
+TAP has entered a shift state. Both outputs are timed alike. They are
+launched on the falling edge and are valid 12.5 ns after it, a quarter of
+the ``tck`` period before the rising edge on which the tester samples
+``tdo``. The chip drives the ``tdo`` pad from ``tdo`` with ``tdo_enable``
+as the pad's output enable (1 drives, 0 leaves the pad in high impedance),
+so the pad is inactive outside Shift-IR and Shift-DR as IEEE 1149.1
+requires. The register of ``tdo_enable`` is outside the scan chains, as is
+that of ``tdo``, and drives the port alone.
 
 7.1 March
 ---------

@@ -94,10 +94,16 @@ module mbist_controller (
   reg quiet;
   reg bist_mode;
   reg march_enable;
+  reg start_pulse;
 
   // Memory enables stay 0 on the two macro edges around each change of
   // bist_mode. ENTRY_FLUSH allows the datapath one cycle to act on
   // memory_quiet through its own enable registers.
+  //
+  // The engine has no abort, and a march cut short by an exit may still
+  // be running when ACTIVE is entered again. Its enables are therefore
+  // passed only from the edge that delivers a start in this ACTIVE
+  // period, and leaving ACTIVE abandons the march for good.
   always @(posedge clk_smp or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
       state        <= IDLE;
@@ -110,7 +116,7 @@ module mbist_controller (
       flush        <= (state_next != IDLE);
       quiet        <= (state_next != IDLE) & (state_next != EXIT_FLUSH);
       bist_mode    <= (state_next == ENTRY_SETTLE) | (state_next == ACTIVE) | (state_next == EXIT_QUIET);
-      march_enable <= (state_next == ACTIVE);
+      march_enable <= (state_next == ACTIVE) & (march_enable | start_pulse);
     end
   end
 
@@ -122,7 +128,6 @@ module mbist_controller (
   wire       engine_done;
   wire [3:0] engine_fail;
 
-  reg       start_pulse;
   reg       running;
   reg [3:0] active_age;
 
@@ -157,9 +162,8 @@ module mbist_controller (
   wire       engine_write_enable;
   wire       engine_read_enable;
 
-  // The clock also runs until a march cut short by an exit has ended,
-  // with its enables held off, so that the engine is idle when BIST
-  // mode is next entered and never resumes an old march.
+  // The clock also runs until an abandoned march has ended, with its
+  // enables held off, so that the engine goes idle.
   clock_gate u_engine_gate (
     .clock       (clk_smp),
     .enable      (bist_mode | engine_busy),

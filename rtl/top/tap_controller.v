@@ -8,6 +8,7 @@ module tap_controller (
   input         tms,
   input         tdi,
   output        tdo,
+  output        tdo_enable,
   output        mbist_enable,
   output        mbist_start_toggle,
   input         mbist_active,
@@ -179,6 +180,7 @@ module tap_controller (
   // --------------------------------------------------------------
 
   reg tdo_bit;
+  reg tdo_enable_bit;
 
   always @(negedge tck or negedge tck_reset_n) begin
     if (!tck_reset_n)
@@ -191,6 +193,16 @@ module tap_controller (
       tdo_bit <= 1'b0;
   end
 
-  assign tdo = tdo_bit;
+  // Pad output enable. This falling-edge flop is kept out of scan, so
+  // it must drive nothing but the port.
+  always @(negedge tck or negedge tck_reset_n) begin
+    if (!tck_reset_n)
+      tdo_enable_bit <= 1'b0;
+    else
+      tdo_enable_bit <= (state == SHIFT_IR) | (state == SHIFT_DR);
+  end
+
+  assign tdo        = tdo_bit;
+  assign tdo_enable = tdo_enable_bit;
 
 endmodule
