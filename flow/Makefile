@@ -105,13 +105,19 @@ partition-final: partition-eco
 
 # Views for the top, one corner a session. The early flow reads those
 # of the placed partition, and the signed-off top those of the routed
-# one (VIEWS_FROM = final).
+# one (VIEWS_FROM = final). Those of the built tree (VIEWS_FROM = cts)
+# let the top's placement and tree start before the partition is routed.
 VIEWS_FROM ?= placed
 ifeq ($(VIEWS_FROM),final)
 PARTITION_VIEWS := $(PARTITION_BUILD)/views-final
 VIEW_SOURCE = partition-final
 VIEW_INPUTS = $(PARTITION_FINAL)/final.odb $(PARTITION_FINAL)/final.spef
 VIEW_ENV    = VIEW_DB=$(PARTITION_FINAL)/final.odb VIEW_SPEF=$(PARTITION_FINAL)/final.spef
+else ifeq ($(VIEWS_FROM),cts)
+PARTITION_VIEWS := $(PARTITION_BUILD)/views-cts
+VIEW_SOURCE = partition-cts
+VIEW_INPUTS = $(PARTITION_BUILD)/cts.odb
+VIEW_ENV    = VIEW_DB=$(PARTITION_BUILD)/cts.odb VIEW_PROPAGATED=1
 else
 PARTITION_VIEWS := $(PARTITION_BUILD)/views
 VIEW_SOURCE = partition-place

@@ -54,7 +54,7 @@ proc overlaps {box x0 y0 x1 y1} {
 # Partition outline and utilization
 # --------------------------------------------------------------
 set utilization_target 53.0
-set utilization_window 3.0
+set utilization_window 1.0
 
 set source_db [odb::dbDatabase_create]
 odb::read_db $source_db $partition_db

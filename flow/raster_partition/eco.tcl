@@ -87,7 +87,23 @@ if {$repair_needed} {
   repair_timing -setup -setup_margin $setup_margin_ns -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
   set_case_analysis 0 [get_ports scan_en]
+
+  # Only new and resized cells move. Legalizing around unchanged
+  # neighbours would move them too, and every net of a moved cell is
+  # routed again through the crowded band between the banks.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # Every net of a new, resized or moved cell loses its wires and is
   # routed again.

@@ -33,22 +33,29 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
+# The outline holds the cells and banks at 53% of the core once routed.
+# Placement, the clock tree and timing repair add about a third to the
+# synthesized cells with their scan twins (run R9: 173,642 um2 became
+# 230,940 um2), so the synthesized area is scaled by that growth.
 # The TopMetal1 strap pitch divides the width plus the 40 um channel,
 # so the straps of both partition rows meet across channel C.
 # The rows stop one row inside the north and south edges, so the via
-# stacks on the outermost rails stay inside the outline.
+# stacks on the outermost rails stay inside the outline, and one site
+# inside the east and west edges, so the cells' wells stay inside too.
 set utilization 0.53
+set routed_growth 1.33
 set strap_pitch 20.0
 set row_height  3.78
+set site_width  0.48
 set row_margin  $row_height
-set outline_area [expr {($scan_area + $macro_area) / $utilization}]
-set width  [expr {round(sqrt(2.0 * $outline_area) / $strap_pitch) * $strap_pitch}]
-set rows   [expr {round(($width / 2.0 - 2.0 * $row_margin) / $row_height)}]
+set core_area [expr {($scan_area * $routed_growth + $macro_area) / $utilization}]
+set width  [expr {round(sqrt(2.0 * $core_area) / $strap_pitch) * $strap_pitch}]
+set rows   [expr {round($core_area / (($width - 2.0 * $site_width) * $row_height))}]
 set height [expr {$rows * $row_height + 2.0 * $row_margin}]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $width $height] \
-  -core_area [list 0 $row_margin $width [expr {$height - $row_margin}]]
+  -core_area [list $site_width $row_margin [expr {$width - $site_width}] [expr {$height - $row_margin}]]
 
 # Tracks on the cell grid (0.48 um sites, 3.78 um rows of nine
 # 0.42 um tracks) in place of the platform's, which miss it
@@ -63,8 +70,9 @@ puts $summary [format "%-26s %12.1f um2" "synthesized cells" $cell_area]
 puts $summary [format "%-26s %12.1f um2" "cells with scan flops" $scan_area]
 puts $summary [format "%-26s %12.1f um2" "bank macros" $macro_area]
 puts $summary [format "%-26s %7.2f x %7.2f um" "outline" $width $height]
-puts $summary [format "%-26s %12.1f %%" "planned utilization" \
-  [expr {100.0 * ($scan_area + $macro_area) / ($width * $height)}]]
+puts $summary [format "%-26s %12.1f um2" "expected routed cells" [expr {$scan_area * $routed_growth}]]
+puts $summary [format "%-26s %12.1f %%" "planned routed utilization" \
+  [expr {100.0 * ($scan_area * $routed_growth + $macro_area) / (($width - 2.0 * $site_width) * $rows * $row_height)}]]
 close $summary
 
 # --------------------------------------------------------------

@@ -32,6 +32,37 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 
+# Register clock pins at the end of a long leaf wire break the clock
+# slew limit once routed. Each pin over 150 ps at the slow corner on
+# global-route parasitics gets a buffer of its own beside it here, so
+# that the extracted ECO rarely moves cells in the crowded band between
+# the banks, where rerouting once stretched a signal net sixfold.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] > 0.150} {
+    lappend slow_clock_pins $pin
+  }
+}
+puts $grt_summary "register clock pins over 150 ps: [llength $slow_clock_pins]"
+# The placer's grid must be set up before a buffer is legalized
+detailed_placement
+global_route -start_incremental
+set clock_count 0
+foreach pin $slow_clock_pins {
+  incr clock_count
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] sink_x sink_y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]] \
+    -buffer_name route_clock_buffer_$clock_count -net_name route_clock_$clock_count
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
 # Later rounds catch the hold misses that the rerouted clock wires of
 # moved cells bring back, about a third of the round before each time.
 unset_case_analysis [get_ports scan_en]

@@ -21,12 +21,19 @@ read_db $database
 source $platform_dir/setRC.tcl
 
 # Views of the routed partition read its extracted parasitics and the
-# built tree. A placed database gives early views with ideal clocks.
+# built tree. The tree's database gives views with its clocks on
+# placement parasitics, and a placed database early views with ideal
+# clocks.
 if {[info exists ::env(VIEW_SPEF)]} {
   set ::clock_tree_built 1
   read_sdc $flow_dir/func.sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
+} elseif {[info exists ::env(VIEW_PROPAGATED)]} {
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   read_sdc $flow_dir/func.sdc
   estimate_parasitics -placement
