@@ -194,7 +194,8 @@ in the cycle after ``ENABLE`` = 0 is seen.
    ======= ================================================================
    entry   flush of the functional units and memory enables held at 0
    +2      macros' BIST enables set, shown by ``STATUS.BIST`` and ``ACTIVE``
-   +3      the capture RAM engine may access its macros
+   +3      the capture RAM engine may access its macros, from the cycle
+           after a start has reached it
    +7      earliest march start, so that every partition has ended its own
            entry before its ``bist_start`` arrives
    exit    engine enables gated off
@@ -442,6 +443,92 @@ the macros' rule of one quiet cycle on each side of a BIST enable change.
 No sequence can keep that rule across an asynchronous reset, so it is
 listed as a limitation in interface, section 7.3.
 
+The first edges at which the ports act after a reset are given in the
+following table. Edge 0 is the rising edge of the port's clock at which
+the first synchronizer stage first samples the reset input high. The
+logic behind the port leaves reset just after edge 1, so it acts first on
+edge 2. Each entry is the first edge at which the port takes a transfer
+or shows a response, and at the edge before it the port does neither.
+The partition numbers its own edges from its pin ``rst_smp_n``, which the
+top releases after its edge 1, so partition edge n is top edge n + 2.
+
+.. list-table:: First edges after each reset release
+   :header-rows: 1
+   :widths: 13 25 20 42
+
+   * - Reset
+     - Port
+     - First edge
+     - Condition and earlier edges
+   * - ``rst_smp_n``
+     - ``adc_sample``, ``adc_trigger``
+     - C - 3
+     - C is the ``clk_smp`` edge at which the configuration is received
+       (``STATUS.READY``). With ``hresetn`` released and the link idle, C
+       is 11 or 12, by the phase of ``hclk``. The word sampled at edge
+       C - 3 is the first that can be written, if ``ENABLE`` or a
+       ``SINGLE`` is set. Words sampled at edges C - 3 to C - 1 pass the
+       scaler before the new ``SCALE`` arrives, so they are scaled wholly
+       or partly with ``OFFSET`` = 0 and ``GAIN`` = 32.
+   * - ``rst_smp_n``
+     - ``seg_valid``, ``seg_ready`` (partition)
+     - partition edge 1028, top edge 1030
+     - ``seg_ready`` = 1 and ``cfg_busy`` = 0 take effect after
+       partition edge 1027, at the end of the clear sweep that starts on
+       edge 2.
+   * - ``rst_smp_n``
+     - ``readout_valid``, ``readout_ready``
+     - 1043
+     - ``readout_valid`` is first 1 at edge 1043, if a ``DRAIN`` has
+       reached ``clk_smp`` by edge 1029. A ``DRAIN`` is refused until
+       ``STATUS.READY`` is 1, so this also needs ``hresetn`` released.
+   * - ``rst_smp_n``
+     - AHB, TAP
+     - not affected
+     - Both take transfers throughout.
+   * - ``hresetn``
+     - AHB
+     - 2
+     - The address phase sampled on ``hclk`` edge 2 is the first taken.
+       On edges 0 and 1 ``ahb_hreadyout`` is 1 and the transfer is
+       ignored.
+   * - ``hresetn``
+     - ``adc_sample``, ``adc_trigger``
+     - see condition
+     - The reset configuration is sent on ``hclk`` edge 4 and takes
+       effect at the third ``clk_smp`` edge after it. ``ENABLE`` is 0 in
+       it, so capture then stops until it is set again.
+   * - ``hresetn``
+     - segment and readout ports, TAP
+     - not affected
+     -
+   * - ``trst_n``
+     - ``tms``
+     - 2
+     - ``tms`` is first sampled on ``tck`` edge 2. On edges 0 and 1 the
+       TAP stays in Test-Logic-Reset whatever ``tms`` is.
+   * - ``trst_n``
+     - ``tdo``, ``tdo_enable``
+     - falling edge after 5
+     - Both are 0 until the falling edge after the rising edge that
+       enters Shift-IR or Shift-DR. The earliest is Shift-DR, entered on
+       edge 5 with ``tms`` = 0, 1, 0, 0 on edges 2 to 5.
+   * - ``trst_n``
+     - ``clk_smp`` and ``hclk`` ports
+     - not affected
+     - In BIST mode the TAP reset ends BIST by the exit sequence.
+
+When all three resets are released together, each domain counts its
+edges in its own clock, and every figure of the table holds unchanged.
+The AHB port takes its first transfer on ``hclk`` edge 2 and the TAP its
+first ``tms`` on ``tck`` edge 2. The configuration reaches ``clk_smp`` at
+edge C = 11 or 12, but ``ENABLE`` is 0 after ``hresetn``, so capture
+starts only after a write of ``ENABLE`` or a ``SINGLE``. The partitions
+take segments from top edge 1030 and the readout gives its first word at
+edge 1043 at the earliest. A synchronizer that resolves late can add one
+edge of its destination clock to any figure that crosses between
+domains (C and the ``hresetn`` entry for the sample ports).
+
 Control registers (valid bits, state machines, counters and handshake
 flags) have an asynchronous active-low reset. Wide datapath registers
 (sample words, segment fields, pipeline words and drain data) have none,
@@ -530,6 +617,20 @@ word into a 32-bit multiple-input signature register per macro, as
 described in "Optimized Synthesis of Self-Testable Finite State Machines"
 (Eschermann and Wunderlich), section 1.3. A macro fails when its signature
 is not zero, and the 20 fail flags are read through the TAP.
+
+A march that is running when BIST mode is left is abandoned. From the
+first cycle of the exit none of its accesses reaches a macro, and its
+result is never reported. An engine has no abort input, so it runs the
+abandoned march to its end with its macro enables held at 0. At the top
+this ends at most 2,563 cycles after the engine took its start, and the
+clock of the capture RAM engine stays on until then. If BIST mode is
+entered again before that, the engine may still be in the old march. Each
+engine's enables therefore reach its macros only from the cycle after a
+start has reached it in the current BIST period, at the top and in every
+partition alike. A start clears the signature registers and begins at the
+first element, up(w0), at address 0. Every march after an entry is thus
+complete from its first element, however soon the entry follows an exit,
+and no macro sees a BIST access before the first start of the period.
 
 6.3 Hold at macro inputs
 ------------------------
@@ -830,7 +931,8 @@ given in the following table.
    ``ahb_*`` outputs                                            8.0 ns        12.0 ns
    ``tms``, ``tdi``, ``scan_en``, ``scan_in``     25 ns                       25 ns
    ``scan_out``                                                 25 ns         25 ns
-   ``tdo`` (falling edge)                                       12.5 ns       12.5 ns
+   ``tdo``, ``tdo_enable`` (falling edge)                       12.5 ns       12.5 ns
+   resets in shift and capture                    25 ns                       25 ns
    partition ports                                7.0 ns        7.0 ns        3.0 ns
    ============================================== ============= ============= ============
 
@@ -838,7 +940,10 @@ The JTAG and scan budgets are half the ``tck`` period, as a tester that
 drives on the falling edge and samples on the rising edge gives. ``tdo`` is
 launched on the falling edge, half a period before the tester samples it,
 and that half period is split equally. ``test_mode`` is static and held by
-case analysis.
+case analysis. In the shift and capture modes ``test_mode`` bypasses the
+reset synchronizers, and the tester drives the three resets like any other
+input, so their recovery and removal are timed at every register against
+``tck``.
 
 At most 3 ns of the period is spent inside the partition on any port path,
 and the top has the other 7 ns. The longest segment run, from the slot to

@@ -37,6 +37,10 @@ name = "tdo"
 output_ns = [0.0, 12.5]
 
 [[timing.port]]
+name = "tdo_enable"
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 25.0]
@@ -67,19 +71,14 @@ lef = "$views/raster_partition.lef"
 gds = "$partition_final/final.gds"
 lib = { slow = "$views/raster_partition_slow.lib", typical = "$views/raster_partition_typ.lib", fast = "$views/raster_partition_fast.lib" }
 
-[[timing.clock]]
-name = "tck"
-modes = ["capture"]
-period_ns = 50
-uncertainty_ns = [0.05, 1.5]
-
-# Scan flops and their chains are stitched after synthesis. In the RTL
-# scan_out follows scan_in, so both are rewired by the stitcher.
+# The top's own scan flops are stitched after synthesis, one segment a
+# chain between a partition's scan_out and the scan_out port. The
+# partitions' scan pins keep the nets that the RTL gives them.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "full scan is inserted after synthesis"
+reason = "the top's own flops are stitched after synthesis between each partition scan output and its scan_out port"
 
 # --------------------------------------------------------------
 # Crossings
@@ -119,16 +118,9 @@ to = ["u_reset_sync_tck.stage1", "u_reset_sync_tck.stage2"]
 modes = ["func", "mbist"]
 reason = "asynchronous assertion, release through the two-stage synchronizer"
 
-# The scan chains run from top flops into the partitions and out to
-# scan_out. They move data only with scan_en high, in shift mode. The
-# flop ahead of each partition follows from the stitch by location.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_partition*.scan_in"]
-modes = ["func", "mbist"]
-reason = "scan path, active only in shift mode with every register on tck"
-
+# Each chain runs from its scan_in port through a partition and then
+# through a segment of top flops to scan_out. It moves data only with
+# scan_en high, in shift mode.
 [[crossing]]
 scheme = "other"
 from = ["u_partition*.scan_out"]

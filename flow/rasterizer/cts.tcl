@@ -541,6 +541,7 @@ close $balance_file
 # --------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $top_dir/func.sdc
+tighten_readout
 estimate_parasitics -placement
 
 set report_file [open $report_dir/cts_before_repair.txt w]

@@ -14,6 +14,7 @@ if {[info exists ::env(ECO_INPUT)]} {
 }
 set eco_name [file rootname [file tail $eco_output]]
 open_stage $eco_input
+tighten_readout
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,39 +27,6 @@ set_global_routing_layer_adjustment Metal3    0.15
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
-
-# --------------------------------------------------------------
-# Stubborn router violations
-# --------------------------------------------------------------
-# After an ECO the router can stall on one or two shorts for dozens of
-# iterations. The nets named in the report lose their wires and are
-# routed again, up to twice, and the count of what is left is returned.
-proc reroute_violations {drc_report} {
-  set block [ord::get_db_block]
-  foreach attempt {1 2} {
-    set drc_file [open $drc_report]
-    set text [read $drc_file]
-    close $drc_file
-    if {[regexp -all {violation type} $text] == 0} {
-      return 0
-    }
-    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]]
-    global_route -start_incremental
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "reroute round $attempt: [llength $names] nets in violations"
-    global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $drc_report -verbose 1
-  }
-  set drc_file [open $drc_report]
-  set markers [regexp -all {violation type} [read $drc_file]]
-  close $drc_file
-  return $markers
-}
 
 # --------------------------------------------------------------
 # Extracted timing
@@ -184,6 +152,43 @@ foreach {clock limit_ns} {clk_smp 0.40 hclk 0.50} {
 puts "port register balance: $port_moves moves"
 
 # --------------------------------------------------------------
+# Partition clock balance
+# --------------------------------------------------------------
+# The four copies share one timing model, so their registers arrive
+# with their clk_smp pins. A pin more than 0.08 ns before the latest at
+# the slow corner gets a delay cell or a buffer in front of it, beside
+# its leaf buffer in C, until it is within that.
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    lappend partition_clock_pins [$inst getName]/clk_smp
+  }
+}
+set partition_moves 0
+foreach round {1 2 3 4 5 6} {
+  set latest 0.0
+  foreach name $partition_clock_pins {
+    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  set moved 0
+  foreach name $partition_clock_pins {
+    set wanted [expr {$latest - [get_property [get_pins $name] arrival_max_rise]}]
+    puts [format "partition clock round %d: %s %.3f ns before the latest" $round $name $wanted]
+    if {$wanted <= 0.08} continue
+    set cell [expr {$wanted > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set leaf [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+    lassign [[$leaf getInst] getLocation] leaf_x leaf_y
+    incr partition_moves
+    incr moved
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
+      -buffer_name partition_clock_delay_$partition_moves -net_name partition_clock_$partition_moves
+  }
+  if {!$moved} break
+}
+puts "partition clock balance: $partition_moves cells"
+
+# --------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------
 # Sign-off extracts the fast corner with less wire RC than this
@@ -225,7 +230,45 @@ unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Hold in the test modes. Each mode's constraints replace the others,
+# since OpenSTA keeps one set, and setup is timed again in func last.
+proc load_mode {mode} {
+  global top_dir platform_dir eco_spef
+  sta::clear_sta
+  read_sdc $top_dir/$mode.sdc
+  source $platform_dir/setRC.tcl
+  read_spef $eco_spef
+}
+foreach mode {shift capture mbist} {
+  load_mode $mode
+  puts $summary [format "%-8s before hold repair: slow hold %7.3f fast hold %7.3f" $mode \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+  repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 2
+  puts $summary [format "%-8s after hold repair:  slow hold %7.3f fast hold %7.3f  setup %7.3f" $mode \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+}
+load_mode func
+tighten_readout
+repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
+puts $summary [slack_summary "func again"]
+
+# Only new and resized cells move. Legalizing around unchanged
+# neighbours would move them too, and every net of a moved cell is
+# routed again (1,059 nets in run R11).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement $displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Every net of a new, resized or moved cell loses its wires and is
 # routed again.
@@ -265,7 +308,9 @@ while {[check_antennas] > 0 && $round < 3} {
   incr round
 }
 check_antennas -report_file $report_dir/${eco_name}_antennas.txt
-set markers [reroute_violations $drc_report]
+set drc_file [open $drc_report]
+set markers [regexp -all {violation type} [read $drc_file]]
+close $drc_file
 if {$markers > 0} {
   write_db $build_dir/${eco_name}_violations.odb
   error "the rerouted top keeps $markers routing violations, see $drc_report"

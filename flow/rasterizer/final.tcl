@@ -4,15 +4,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 set ::clock_tree_built 1
-set final_input $build_dir/eco.odb
-if {[info exists ::env(FINAL_INPUT)]} {
-  set final_input $::env(FINAL_INPUT)
-}
-open_stage $final_input
-
-# A database saved by a stopped ECO has no filler yet
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+open_stage $build_dir/eco.odb
 
 # --------------------------------------------------------------
 # Final views

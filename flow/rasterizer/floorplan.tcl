@@ -46,9 +46,12 @@ set height [expr {2.0 * $partition_height + $channel}]
 set north_y [expr {$partition_height + $channel}]
 set keepout [list [expr {2.0 * $partition_width + $channel}] 0.0 $width $partition_height]
 
+# The rows stop one site inside the east and west edges, so the cells'
+# wells stay inside the outline, as in the partition.
+set row_inset 0.48
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $width $height] \
-  -core_area [list 0 $row_margin $width [expr {$height - $row_margin}]]
+  -core_area [list $row_inset $row_margin [expr {$width - $row_inset}] [expr {$height - $row_margin}]]
 
 # Tracks on the cell grid, as in the partition
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -164,7 +167,7 @@ proc port_names {patterns} {
 }
 set west_group  [port_names {clk_smp rst_smp_n adc_trigger adc_sample*}]
 set east_group  [port_names {readout_valid readout_ready readout_data*}]
-set north_group [port_names {hclk hresetn ahb_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}]
+set north_group [port_names {hclk hresetn ahb_* tck trst_n tms tdi tdo tdo_enable test_mode scan_en scan_in* scan_out*}]
 set port_count [llength [get_ports *]]
 if {[llength $west_group] + [llength $east_group] + [llength $north_group] != $port_count} {
   error "port groups miss some of the $port_count ports"

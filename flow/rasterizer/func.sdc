@@ -82,9 +82,10 @@ set_input_delay  {*}$tck_arrival -min 0.0  $test_inputs
 set_output_delay {*}$tck_arrival -max 25.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tck_arrival -min 0.0  [get_ports {scan_out[*]}]
 
-# tdo leaves on the falling edge of tck and must be valid a quarter period before the next rising edge
-set_output_delay {*}$tck_arrival -max 12.5 [get_ports tdo]
-set_output_delay {*}$tck_arrival -min 0.0  [get_ports tdo]
+# tdo and its enable leave on the falling edge of tck and must be valid a quarter period before
+# the next rising edge
+set_output_delay {*}$tck_arrival -max 12.5 [get_ports {tdo tdo_enable}]
+set_output_delay {*}$tck_arrival -min 0.0  [get_ports {tdo tdo_enable}]
 
 # Scan outputs carry no data outside scan, and in this mode each follows a clk_smp register
 set_false_path -to [get_ports {scan_out[*]}]

@@ -33,9 +33,11 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # muxes are also cut, which keeps tck off the functional registers in its report as in timing
 set_disable_timing -from A1 -to X [get_cells -filter "ref_name == sg13g2_mux2_2" u_clock_mux_*]
 
-# The capture RAMs take their BIST ports, driven by the BIST engine on clk_smp
-set capture_rams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist" *]
-set_case_analysis 1 [get_pins -of_objects $capture_rams -filter "lib_pin_name =~ ?_BIST_EN"]
+# Every RAM takes its BIST ports, driven by the BIST engines on clk_smp: the four capture RAMs
+# here, and in a flat netlist the sixteen banks inside the partitions too. A partition's timing
+# view has no RAM pins, so its banks are held in its own mbist mode and in flat timing.
+set bist_rams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_*_bist" *]
+set_case_analysis 1 [get_pins -of_objects $bist_rams -filter "lib_pin_name =~ ?_BIST_EN"]
 
 # --------------------------------------------------------------
 # Port environment
@@ -86,9 +88,10 @@ set_input_delay  {*}$tck_arrival -min 0.0  $test_inputs
 set_output_delay {*}$tck_arrival -max 25.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tck_arrival -min 0.0  [get_ports {scan_out[*]}]
 
-# tdo leaves on the falling edge of tck and must be valid a quarter period before the next rising edge
-set_output_delay {*}$tck_arrival -max 12.5 [get_ports tdo]
-set_output_delay {*}$tck_arrival -min 0.0  [get_ports tdo]
+# tdo and its enable leave on the falling edge of tck and must be valid a quarter period before
+# the next rising edge
+set_output_delay {*}$tck_arrival -max 12.5 [get_ports {tdo tdo_enable}]
+set_output_delay {*}$tck_arrival -min 0.0  [get_ports {tdo tdo_enable}]
 
 # Scan outputs carry no data outside scan, and in this mode each follows a clk_smp register
 set_false_path -to [get_ports {scan_out[*]}]

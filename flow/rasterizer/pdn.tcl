@@ -29,7 +29,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap in C bridges a strap of the north row to one of the south row.
 # TopMetal2 runs east to west over the whole die, the keep-out too,
 # and leaves a band at the north and south edges for the taps.
-set tap_height  40.0
+# A tap of 30 um is as tall as TopMetal2 may be drawn without slits
+set tap_height  30.0
 set tap_space   5.0
 set tm2_width   12.0
 set tm2_spacing 8.0
@@ -155,6 +156,8 @@ foreach net_name {VDD VSS} {
 # the north edge, two on the south edge west of the keep-out. A tap
 # lies in the edge band and lands on the TopMetal1 straps of its net
 # below it, which carry the current to the first TopMetal2 straps.
+# Straps cut narrower than the via array at a partition edge are left
+# out, and every edge lies on the 10 nm grid.
 set tap_width 160.0
 set tap_gap   20.0
 set top_metal2 [$tech findLayer TopMetal2]
@@ -173,9 +176,10 @@ if {$join_via eq "NULL"} {
 }
 set via_box [$join_via getBBox]
 set via_height [expr {[$via_box yMax] - [$via_box yMin]}]
+set via_width  [expr {[$via_box xMax] - [$via_box xMin]}]
 
 proc add_tap {net_name number x0 y0 x1 y1} {
-  global block dbu top_metal2 join_via via_height
+  global block dbu top_metal2 join_via via_height via_width
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -184,7 +188,7 @@ proc add_tap {net_name number x0 y0 x1 y1} {
     $bterm setIoType INOUT
     $bterm setSpecial
   }
-  set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu / 10.0) * 10}}]
   set pin [odb::dbBPin_create $bterm]
   odb::dbBox_create $pin $top_metal2 {*}$box
   $pin setPlacementStatus FIRM
@@ -197,6 +201,7 @@ proc add_tap {net_name number x0 y0 x1 y1} {
   foreach strap [top_metal1_boxes $net_name] {
     lassign $strap sx0 sy0 sx1 sy1
     if {$sx0 < $tap_x0 || $sx1 > $tap_x1 || $sy1 <= $tap_y0 || $sy0 >= $tap_y1} continue
+    if {$sx1 - $sx0 < $via_width} continue
     lappend columns [expr {($sx0 + $sx1) / 2}]
   }
   set columns [lsort -integer -unique $columns]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 open_stage $build_dir/pdn.odb
+tighten_readout
 
 set_routing_layers -signal Metal2-TopMetal1
 
@@ -40,6 +41,85 @@ set displacement {1000 1000}
 # free to pull the dispatch and merge registers along C towards the
 # partition ports they serve.
 global_placement -density 0.6 -routability_driven
+
+# --------------------------------------------------------------
+# Capture RAM pins
+# --------------------------------------------------------------
+# Each read-data pin drives one buffer beside it, so that no RAM
+# output drives a long net (its Liberty allows 64 fF). Each net that
+# reaches the RAM pins of both halves gets a buffer in each pin channel
+# that drives that half's pins, so the net crosses the slot once as one
+# trunk, and later repair has no reason to string buffers over the
+# RAMs, where Metal5 is the only free horizontal layer. Neither kind is
+# touched again by repair.
+detailed_placement -max_displacement $displacement
+proc pin_name {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set capture_rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $capture_macro} {
+    lappend capture_rams $inst
+  }
+}
+set read_buffers 0
+set shared_nets {}
+foreach ram $capture_rams {
+  regexp {u_capture_ram([0-3])} [$ram getName] -> index
+  foreach iterm [$ram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [pin_name $load]
+        }
+      }
+      if {![llength $loads]} continue
+      lassign [$iterm getAvgXY] found x y
+      incr read_buffers
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name capture_read_buffer_$read_buffers -net_name capture_read_$read_buffers
+      set_dont_touch [get_cells capture_read_buffer_$read_buffers]
+      set_dont_touch [get_nets -of_objects [pin_name $iterm]]
+    } elseif {[$iterm isInputSignal] && ![string match *CLK [[$iterm getMTerm] getName]]} {
+      dict lappend shared_nets [$net getName] [list [expr {$index / 2}] $iterm]
+    }
+  }
+}
+
+set channel_buffers 0
+dict for {net_name entries} $shared_nets {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+  set halves [lsort -unique [lmap entry $entries {lindex $entry 0}]]
+  if {[llength $halves] < 2} continue
+  foreach half $halves {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      lassign $entry entry_half iterm
+      if {$entry_half != $half} continue
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend loads [pin_name $iterm]
+    }
+    incr channel_buffers
+    set count [llength $loads]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name capture_channel_buffer_$channel_buffers -net_name capture_channel_$channel_buffers
+    set_dont_touch [get_cells capture_channel_buffer_$channel_buffers]
+    set_dont_touch [get_nets capture_channel_$channel_buffers]
+  }
+}
+puts "capture RAMs: $read_buffers read-data buffers, $channel_buffers pin channel buffers"
+detailed_placement -max_displacement $displacement
 
 # Tie cells beside their loads
 set cell_library [get_name [lindex [get_libs sg13g2_stdcell_slow*] 0]]

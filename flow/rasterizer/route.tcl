@@ -9,6 +9,7 @@ if {[info exists ::env(ROUTE_DB)]} {
   set route_input $::env(ROUTE_DB)
 }
 open_stage $route_input
+tighten_readout
 set block [ord::get_db_block]
 set tech  [$block getTech]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

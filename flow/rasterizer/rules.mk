@@ -35,7 +35,8 @@ top-pdn: top-scan
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/pdn.tcl 2>&1 | tee $(TOP_BUILD)/pdn.log'
 
 top-place: top-pdn
-	$(STAGE) $(TOP_BUILD)/placed.odb $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/place.tcl -- \
+	$(STAGE) $(TOP_BUILD)/placed.odb $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/place.tcl \
+	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP_BUILD)/place.log'
 	$(STAGE) $(TOP_BUILD)/reports/placed.png $(TOP_BUILD)/placed.odb $(PARTITION_FLOW)/layout_image.py -- \
 	  env DEF_FILE=$(TOP_BUILD)/placed.def IMAGE_FILE=$(TOP_BUILD)/reports/placed.png \
@@ -75,18 +76,14 @@ top-eco: top-route
 	  env EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/route.spef \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
 	$(STAGE) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
-	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
+	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
+	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
-# The final stage reads the ECO database. When the ECO stops on
-# router violations, TOP_FINAL_INPUT may name the database that it
-# saved, so that a sign-off run shows them.
-TOP_FINAL_INPUT ?= $(TOP_BUILD)/eco.odb
-
 top-final: top-eco
-	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_FINAL_INPUT) $(TOP_FLOW)/final.tcl \
+	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
-	  bash -o pipefail -c 'env FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log'
+	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log'
 	@test -f $(PARTITION_GDS) || { echo "top-final: no partition GDS at $(PARTITION_GDS), run partition-final first" >&2; exit 1; }
 	$(STAGE) $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.odb $(PARTITION_GDS) -- \
 	  bash -o pipefail -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \

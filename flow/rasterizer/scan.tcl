@@ -7,23 +7,24 @@ open_stage $build_dir/floorplan.odb
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------
-# Chain heads
+# Partition outputs
 # --------------------------------------------------------------
-# In the RTL each scan_in port feeds one partition scan input. Every
-# chain now starts at its scan_in port, runs through a segment of the
-# top's flops and then enters the partition, which ends it on scan_out.
-set partition_inputs {}
-foreach port [get_ports scan_in*] {
+# In the RTL each scan_in port feeds one partition scan input and each
+# partition scan output drives one scan_out port, and so they stay. The
+# top's own flops form one segment per chain, stitched between the
+# partition output and the scan_out port, so that every partition pin
+# keeps the net that the RTL gives it.
+set partition_outputs {}
+foreach port [get_ports scan_out*] {
   set name [get_full_name $port]
   if {![regexp {\[([0-9]+)\]} $name -> index]} {
-    error "scan input $name has no index"
+    error "scan output $name has no index"
   }
-  set loads [[[$block findBTerm $name] getNet] getITerms]
-  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    error "$name does not drive exactly one partition pin"
+  set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    error "$name is not driven by a partition pin"
   }
-  dict set partition_inputs $index [lindex $loads 0]
-  [lindex $loads 0] disconnect
+  dict set partition_outputs $index $driver
 }
 
 # --------------------------------------------------------------
@@ -55,11 +56,12 @@ set_dont_touch $falling_flops
 # Scan flops and chains
 # --------------------------------------------------------------
 # scan_replace runs ahead of the power grid, since it stops on a
-# database that has one on this kit. The stitcher ends each chain on a
-# new port scan_tail[N], which is replaced by the partition input below.
-set_dft_config -max_chains [dict size $partition_inputs] -clock_mixing clock_mix \
+# database that has one on this kit. The stitcher runs each chain from
+# a new port scan_head[N] to a new port scan_tail[N], and both are
+# replaced below.
+set_dft_config -max_chains [dict size $partition_outputs] -clock_mixing clock_mix \
   -scan_enable_name_pattern scan_en \
-  -scan_in_name_pattern {scan_in[{}]} \
+  -scan_in_name_pattern {scan_head[{}]} \
   -scan_out_name_pattern {scan_tail[{}]}
 report_dft_config
 scan_replace
@@ -71,20 +73,21 @@ execute_dft_plan
 unset_dont_touch $falling_flops
 
 # --------------------------------------------------------------
-# Chain tails
+# Chain ends
 # --------------------------------------------------------------
 # A segment must not end on the first stage of a synchronizer, whose
-# output would then also reach the partition. Such a cell trades places
-# with the one before it. The chain record then names the partition
-# input as its scan output, in place of the temporary port.
+# output would then also reach the scan_out port. Such a cell trades
+# places with the one before it. The segment's head then takes the
+# partition output and its tail drives the scan_out port.
 proc first_stage {inst} {
   return [string match "*stage1*" [$inst getName]]
 }
 
-dict for {index partition_pin} $partition_inputs {
+dict for {index partition_pin} $partition_outputs {
+  set head [$block findBTerm "scan_head\[$index\]"]
   set tail [$block findBTerm "scan_tail\[$index\]"]
-  if {$tail eq "NULL"} {
-    error "chain $index has no tail port"
+  if {$head eq "NULL" || $tail eq "NULL"} {
+    error "chain $index has no head or tail port"
   }
   while {1} {
     set last [[[$tail getNet] getFirstOutput] getInst]
@@ -101,15 +104,26 @@ dict for {index partition_pin} $partition_inputs {
     $tail disconnect
     $tail connect $before_net
   }
+
+  set head_net [$head getNet]
   set tail_net [$tail getNet]
+  set partition_net [$partition_pin getNet]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  foreach iterm [$head_net getITerms] {
+    $iterm disconnect
+    $iterm connect $partition_net
+  }
+  $port disconnect
+  odb::dbBTerm_destroy $head
+  odb::dbBTerm_destroy $tail
+  $port connect $tail_net
   foreach chain [[$block getDft] getScanChains] {
     if {[$chain getName] eq "chain_$index"} {
-      $chain setScanOut $partition_pin
+      $chain setScanIn $partition_pin
+      $chain setScanOut $port
     }
   }
-  odb::dbBTerm_destroy $tail
-  $partition_pin connect $tail_net
-  puts "chain $index ends on [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"
+  puts "chain $index runs from [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName] to scan_out\[$index\]"
 }
 
 write_db $build_dir/scan.odb

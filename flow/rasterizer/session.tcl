@@ -49,3 +49,14 @@ proc open_stage {database} {
   read_sdc $top_dir/func.sdc
   source $platform_dir/setRC.tcl
 }
+
+# --------------------------------------------------------------
+# Repair margin on readout_ready
+# --------------------------------------------------------------
+# readout_ready selects the 130 data registers of the readout output
+# slice. Its fan-out nets read 0.53 ns slower once extracted than at
+# global route, and sign-off's extraction 0.35 ns slower again (run
+# R11), so the flow's repairs see its input budget 0.6 ns tighter.
+proc tighten_readout {} {
+  set_input_delay {*}[at_mean_arrival clk_smp] -max [expr {4.5 + 0.6}] [get_ports readout_ready]
+}

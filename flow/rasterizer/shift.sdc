@@ -48,19 +48,21 @@ set_input_delay  {*}$tck_arrival -min 0.0  $test_inputs
 set_output_delay {*}$tck_arrival -max 25.0 $test_outputs
 set_output_delay {*}$tck_arrival -min 0.0  $test_outputs
 
-# tdo leaves on the falling edge of tck and must be valid a quarter period before the next rising edge
-set_output_delay {*}$tck_arrival -max 12.5 [get_ports tdo]
-set_output_delay {*}$tck_arrival -min 0.0  [get_ports tdo]
+# tdo and its enable leave on the falling edge of tck and must be valid a quarter period before
+# the next rising edge
+set_output_delay {*}$tck_arrival -max 12.5 [get_ports {tdo tdo_enable}]
+set_output_delay {*}$tck_arrival -min 0.0  [get_ports {tdo tdo_enable}]
 
 # --------------------------------------------------------------
 # Asynchronous resets
 # --------------------------------------------------------------
 
-# With test_mode set the reset ports act straight on the registers, so only their arrival is bounded
+# With test_mode set the reset ports act straight on the registers. The tester drives them like
+# any other input, on the falling edge of tck, so recovery and removal are timed at every register
+# against tck.
 set reset_inputs [get_ports {rst_smp_n hresetn trst_n}]
-set_input_delay {*}$tck_arrival 0.0 $reset_inputs
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set_input_delay {*}$tck_arrival -max 25.0 $reset_inputs
+set_input_delay {*}$tck_arrival -min 0.0  $reset_inputs
 
 # --------------------------------------------------------------
 # Derates

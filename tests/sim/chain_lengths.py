@@ -6,7 +6,7 @@ import re
 import sys
 
 REPORT_LINE = re.compile(r"Scan chain 'chain_(\d+)' has (\d+) cells")
-RECORD_LINE = re.compile(r"chain (\d+) bits (\d+)(?: enters (\S+) (\d+))?$")
+RECORD_LINE = re.compile(r"chain (\d+) bits (\d+)(?: follows (\S+) (\d+))?$")
 
 
 def complete(chains, path):
@@ -56,12 +56,12 @@ def main():
     records = checked_lengths(sys.argv[1], sys.argv[2])
     lengths = {chain: bits for chain, (bits, _) in records.items()}
 
-    # A top chain continues through the partition chain that it enters
+    # A top chain runs through a partition chain and then its own flops
     if len(sys.argv) == 5:
         partition = checked_lengths(sys.argv[3], sys.argv[4])
         for chain, (bits, entry) in records.items():
             if entry not in partition:
-                sys.exit(f"chain {chain} of {sys.argv[1]} enters no partition chain")
+                sys.exit(f"chain {chain} of {sys.argv[1]} follows no partition chain")
             lengths[chain] = bits + partition[entry][0]
 
     print(" ".join(f"+length{chain}={lengths[chain]}" for chain in sorted(lengths)))

@@ -104,7 +104,7 @@ scan-sim-top: top-place scan-sim-partition
 # A partition netlist with two scan inputs swapped and the true netlist
 # against a chain one bit longer than stitched must fail the shift. The
 # records must fail against a chain report that differs from them, on
-# a database without chains, and as a top whose chains enter nothing.
+# a database without chains, and as a top whose chains follow nothing.
 scan-sim-fails: scan-sim-partition
 	env NETLIST_DB=$(PARTITION_BUILD)/placed.odb NETLIST_FILE=$(SCAN_BUILD)/swapped_inputs.v \
 	  $(OPENROAD) $(SIM_DIR)/swap_scan_inputs.tcl
@@ -131,7 +131,7 @@ scan-sim-fails: scan-sim-partition
 	! python3 $(SIM_DIR)/chain_lengths.py $(SCAN_BUILD)/raster_partition_placed.chains $(PARTITION_CHAINS) \
 	  $(SCAN_BUILD)/raster_partition_placed.chains $(PARTITION_CHAINS) > $(SCAN_BUILD)/no_entry.log 2>&1
 	cat $(SCAN_BUILD)/no_entry.log
-	grep -q '^chain 0 of .* enters no partition chain' $(SCAN_BUILD)/no_entry.log
+	grep -q '^chain 0 of .* follows no partition chain' $(SCAN_BUILD)/no_entry.log
 
 # --------------------------------------------------------------
 # Final netlists

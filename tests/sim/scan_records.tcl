@@ -47,43 +47,63 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------
-# Partition inputs at the chain tails
+# Partition outputs at the chain heads
 # --------------------------------------------------------------
-# A top chain continues in the partition whose scan input its last flop
-# drives. The tail is traced back from that input through the buffers
-# that hold repair may have added, since the stitching swaps at the
-# tails are not in the records.
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs $iterm
+# A top chain continues from the partition whose scan output drives its
+# first flop. The head is traced forward from that output through the
+# buffers that hold repair may have added. Antenna diodes on the way
+# are no loads.
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  if {[llength $inputs] == 1 && ![[$inst getMaster] isSequential]} {
-    return [lindex $inputs 0]
+  return $loads
+}
+
+proc buffer_output {inst} {
+  set inputs 0
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$inputs == 1 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    return $output
   }
   return NULL
 }
 
-set next {}
+set previous {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [$inst getITerms] {
-    if {![regexp {^scan_in\[([0-9]+)\]$} [[$pin getMTerm] getName] -> pin_index]} continue
+    if {![regexp {^scan_out\[([0-9]+)\]$} [[$pin getMTerm] getName] -> pin_index]} continue
     if {[$pin getNet] eq "NULL"} continue
-    set driver [[$pin getNet] getFirstOutput]
-    while {$driver ne "NULL" && [set through [single_input [$driver getInst]]] ne "NULL"} {
-      set driver [[$through getNet] getFirstOutput]
+    set loads [single_load [$pin getNet]]
+    while {[llength $loads] == 1 && [set through [buffer_output [[lindex $loads 0] getInst]]] ne "NULL"} {
+      set loads [single_load [$through getNet]]
     }
-    if {$driver eq "NULL" || ![dict exists $chain_of [[$driver getInst] getName]]} {
-      error "[$inst getName]/[[$pin getMTerm] getName] is not driven by a recorded scan flop"
+    if {[llength $loads] != 1} {
+      error "[$inst getName]/[[$pin getMTerm] getName] drives [llength $loads] loads, not one scan flop"
     }
-    set index [dict get $chain_of [[$driver getInst] getName]]
-    if {[dict exists $next $index]} {
-      error "chain $index drives two partition scan inputs"
+    set head [lindex $loads 0]
+    set head_name [[$head getInst] getName]
+    if {[[$head getMTerm] getName] ne "SCD" || ![dict exists $chain_of $head_name]} {
+      error "[$inst getName]/[[$pin getMTerm] getName] does not drive the scan input of a recorded scan flop"
     }
-    dict set next $index "[$inst getName] $pin_index"
+    set index [dict get $chain_of $head_name]
+    if {[dict exists $previous $index]} {
+      error "chain $index follows two partition scan outputs"
+    }
+    dict set previous $index "[$inst getName] $pin_index"
   }
 }
 
@@ -93,8 +113,8 @@ foreach inst [$block getInsts] {
 set record_file [open $::env(RECORD_FILE) w]
 foreach index [lsort -integer [dict keys $lengths]] {
   set line "chain $index bits [dict get $lengths $index]"
-  if {[dict exists $next $index]} {
-    append line " enters [dict get $next $index]"
+  if {[dict exists $previous $index]} {
+    append line " follows [dict get $previous $index]"
   }
   puts $record_file $line
   puts $line
