@@ -48,12 +48,16 @@ module rasterizer_tb;
   localparam int    MAX_CASE_WORDS    = 65536;
 
   // March time of a 1024-word bank and the window in which DONE may first be seen
-  localparam int    MARCH_CYCLES      = 10300;
-  localparam int    MARCH_EARLIEST    = 9800;
-  localparam int    MARCH_LATEST      = 11500;
+  localparam int    MARCH_CYCLES         = 10300;
+  localparam int    MARCH_EARLIEST       = 9800;
+  localparam int    MARCH_LATEST         = 11500;
+
+  // March time of a 256-word capture RAM, and the cycles after START at which a march is cut
+  localparam int    CAPTURE_MARCH_CYCLES = 2600;
+  localparam int    CUT_MARCH_CYCLES     = 300;
 
   // Records of one increment each that take a counter past 4096
-  localparam int    LONG_RUN_RECORDS  = 4100;
+  localparam int    LONG_RUN_RECORDS     = 4100;
 
   // ============================================================
   // Ports and design
@@ -87,6 +91,7 @@ module rasterizer_tb;
   reg         tms;
   reg         tdi;
   wire        tdo;
+  wire        tdo_enable;
   reg         test_mode;
   reg         scan_en;
   reg  [7:0]  scan_in;
@@ -123,6 +128,7 @@ module rasterizer_tb;
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
+    .tdo_enable    (tdo_enable),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
@@ -374,8 +380,9 @@ module rasterizer_tb;
       fail("ahb_hreadyout is 0 during hresetn");
   end
 
-  // Runs the listed transfers back to back, each address phase in the previous data phase
-  task automatic ahb_run();
+  // Runs the listed transfers back to back, each address phase in the previous data phase.
+  // With at_once the first address phase is driven at the call, which must fall on a falling edge of hclk.
+  task automatic ahb_run(bit at_once = 1'b0);
     int next;
     int data;
     while (ahb_busy)
@@ -383,7 +390,8 @@ module rasterizer_tb;
     ahb_busy = 1'b1;
     next = 0;
     data = -1;
-    @(negedge hclk);
+    if (!at_once)
+      @(negedge hclk);
     while ((next < ahb_count || data >= 0) && !ahb_abort) begin
       if (next < ahb_count) begin
         ahb_hsel   = 1'b1;
@@ -553,6 +561,109 @@ module rasterizer_tb;
       fail($sformatf("%s: IDCODE reads 0x%08h", what, code));
   endtask
 
+  // ============================================================
+  // TAP monitor
+  // ============================================================
+
+  localparam [3:0] TAP_EXIT2_DR         = 4'h0;
+  localparam [3:0] TAP_EXIT1_DR         = 4'h1;
+  localparam [3:0] TAP_SHIFT_DR         = 4'h2;
+  localparam [3:0] TAP_PAUSE_DR         = 4'h3;
+  localparam [3:0] TAP_SELECT_IR        = 4'h4;
+  localparam [3:0] TAP_UPDATE_DR        = 4'h5;
+  localparam [3:0] TAP_CAPTURE_DR       = 4'h6;
+  localparam [3:0] TAP_SELECT_DR        = 4'h7;
+  localparam [3:0] TAP_EXIT2_IR         = 4'h8;
+  localparam [3:0] TAP_EXIT1_IR         = 4'h9;
+  localparam [3:0] TAP_SHIFT_IR         = 4'hA;
+  localparam [3:0] TAP_PAUSE_IR         = 4'hB;
+  localparam [3:0] TAP_RUN_TEST_IDLE    = 4'hC;
+  localparam [3:0] TAP_UPDATE_IR        = 4'hD;
+  localparam [3:0] TAP_CAPTURE_IR       = 4'hE;
+  localparam [3:0] TAP_TEST_LOGIC_RESET = 4'hF;
+
+  function automatic bit [3:0] tap_next(bit [3:0] state, bit tms_value);
+    case (state)
+      TAP_TEST_LOGIC_RESET: return tms_value ? TAP_TEST_LOGIC_RESET : TAP_RUN_TEST_IDLE;
+      TAP_RUN_TEST_IDLE:    return tms_value ? TAP_SELECT_DR : TAP_RUN_TEST_IDLE;
+      TAP_SELECT_DR:        return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR:       return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:         return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:         return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:         return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:         return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:        return tms_value ? TAP_SELECT_DR : TAP_RUN_TEST_IDLE;
+      TAP_SELECT_IR:        return tms_value ? TAP_TEST_LOGIC_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR:       return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:         return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:         return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:         return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:         return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:              return tms_value ? TAP_SELECT_DR : TAP_RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // Expected TAP state from the pins. The TAP ignores the first two rising
+  // edges of tck after trst_n rises, unless test_mode bypasses its synchronizer.
+  bit [3:0]  tap_state;
+  int        tap_release_edges;
+  bit        tap_enable_expected;
+  bit        tap_monitor_on;
+  realtime   tap_falling_time;
+  realtime   tap_reset_time;
+  bit [15:0] tap_states_checked;
+
+  initial begin
+    tap_state           = TAP_TEST_LOGIC_RESET;
+    tap_release_edges   = 0;
+    tap_enable_expected = 1'b0;
+    tap_monitor_on      = 1'b0;
+    tap_falling_time    = -1.0;
+    tap_reset_time      = -1.0;
+    tap_states_checked  = 16'h0;
+  end
+
+  always @(negedge trst_n) begin
+    tap_state           = TAP_TEST_LOGIC_RESET;
+    tap_release_edges   = 0;
+    tap_enable_expected = 1'b0;
+    tap_reset_time      = $realtime;
+    tap_monitor_on      = 1'b1;
+  end
+
+  always @(posedge tck) begin
+    if (tap_monitor_on) begin
+      if (tdo_enable !== tap_enable_expected)
+        fail($sformatf("tdo_enable is %b in TAP state %h, expected %b", tdo_enable, tap_state, tap_enable_expected));
+      if (!tdo_enable && tdo !== 1'b0)
+        fail($sformatf("tdo is %b with tdo_enable low in TAP state %h", tdo, tap_state));
+      tap_states_checked[tap_state] = 1'b1;
+    end
+    if (!trst_n)
+      tap_state = TAP_TEST_LOGIC_RESET;
+    else if (tap_release_edges < 2 && !test_mode)
+      tap_release_edges = tap_release_edges + 1;
+    else
+      tap_state = tap_next(tap_state, tms);
+  end
+
+  always @(negedge tck) begin
+    tap_falling_time = $realtime;
+    if (trst_n)
+      tap_enable_expected = (tap_state == TAP_SHIFT_IR) || (tap_state == TAP_SHIFT_DR);
+  end
+
+  // Both outputs change only on a falling edge of tck or at the assertion of trst_n
+  always @(tdo_enable) begin
+    if (tap_monitor_on && $realtime != tap_falling_time && $realtime != tap_reset_time)
+      fail($sformatf("tdo_enable changed to %b away from a falling edge of tck", tdo_enable));
+  end
+
+  always @(tdo) begin
+    if (tap_monitor_on && $realtime != tap_falling_time && $realtime != tap_reset_time)
+      fail($sformatf("tdo changed to %b away from a falling edge of tck", tdo));
+  end
+
   // MBIST control in, status out
   task automatic mbist_access(bit enable, bit start, output bit [23:0] status);
     bit [31:0] shifted;
@@ -607,6 +718,34 @@ module rasterizer_tb;
       if (bank_reads[k] != reads_marked[k] || bank_writes[k] != writes_marked[k])
         fail($sformatf("%s: bank %0d of partition %0d took %0d reads and %0d writes", what, k % 4, k / 4,
                        bank_reads[k] - reads_marked[k], bank_writes[k] - writes_marked[k]));
+  endfunction
+
+  // The clear sweep writes every word of every bank once and reads none
+  function automatic void check_sweep_accesses(string what);
+    for (int k = 0; k < BANKS; k++)
+      if (bank_writes[k] - writes_marked[k] != BANK_WORDS || bank_reads[k] != reads_marked[k])
+        fail($sformatf("%s: bank %0d of partition %0d took %0d writes and %0d reads, expected %0d writes alone",
+                       what, k % 4, k / 4, bank_writes[k] - writes_marked[k], bank_reads[k] - reads_marked[k],
+                       BANK_WORDS));
+  endfunction
+
+  int unsigned capture_reads_marked[4];
+  int unsigned capture_writes_marked[4];
+
+  function automatic void mark_capture_accesses();
+    for (int k = 0; k < 4; k++) begin
+      capture_reads_marked[k]  = capture_reads[k];
+      capture_writes_marked[k] = capture_writes[k];
+    end
+  endfunction
+
+  // Accesses of each capture RAM since the mark, against the expected counts
+  function automatic void check_capture_accesses(int reads, int writes, string what);
+    for (int k = 0; k < 4; k++)
+      if (capture_reads[k] - capture_reads_marked[k] != reads || capture_writes[k] - capture_writes_marked[k] != writes)
+        fail($sformatf("%s: capture RAM %0d took %0d reads and %0d writes, expected %0d and %0d", what, k,
+                       capture_reads[k] - capture_reads_marked[k], capture_writes[k] - capture_writes_marked[k],
+                       reads, writes));
   endfunction
 
   // ============================================================
@@ -698,6 +837,27 @@ module rasterizer_tb;
       end
     model_records = model_records + count;
   endfunction
+
+  // Counters of rows low to high in every column loaded through the bank models, starting at
+  // 65535 and spread over the next 40 values down. Only while no segment, drain or sweep is in flight.
+  task automatic preload_counters(int low, int high, int salt);
+    int count;
+    int pair;
+    count = 0;
+    for (int c = 0; c < 256; c++)
+      for (int r = low; r <= high; r++)
+        raster[c][r] = 65535 - ((13 * c + 7 * r + salt) % 40);
+    for (int c = 0; c < 256; c++)
+      for (pair = low / 2; pair <= high / 2; pair++) begin
+        bank_preload_slot[count]    = 4 * (c % 4) + pair % 4;
+        bank_preload_address[count] = {6'(c / 4), 4'(pair / 4)};
+        bank_preload_data[count]    = {raster[c][2 * pair + 1][15:0], raster[c][2 * pair][15:0]};
+        count = count + 1;
+      end
+    bank_preload_count  = count;
+    bank_preload_serial = bank_preload_serial + 1;
+    smp_wait(2);
+  endtask
 
   function automatic bit [63:0] model_word(int index);
     int row;
@@ -1009,6 +1169,12 @@ module rasterizer_tb;
     repeat (cycles) @(negedge tck);
     trst_n = 1'b1;
   endtask
+
+  // clk_smp count at the last release of rst_smp_n, so that the next rising edge is edge 0
+  longint smp_release_cycle;
+
+  initial smp_release_cycle = 0;
+  always @(posedge rst_smp_n) smp_release_cycle = smp_cycle;
 
   // Settles after a clk_smp reset: configuration resent and clear sweep done
   task automatic after_smp_reset(string what);

@@ -404,6 +404,81 @@
     drain_and_check(0, 0, "drain after tail record");
 
     run_case("steep_n8", READY_HIGH, 1'b0);
+    test_saturation();
+  endtask
+
+  // ============================================================
+  // Saturation
+  // ============================================================
+
+  // Each column steps between the two rows of one bank word, so its eight segments at N = 8
+  // increment that word in consecutive cycles through the forward path
+  function automatic void build_pair_record();
+    int row;
+    for (int c = 0; c < 256; c++)
+      for (int j = 0; j < 8; j++) begin
+        row = 2 * (c % 64) + j % 2;
+        record_samples[8 * c + j] = sample_for_row(row, config_offset, config_gain);
+      end
+    build_record_from_samples(8);
+  endfunction
+
+  // Counters that a drain must read as 65,535, from the bench model
+  task automatic expect_saturated(int least, string what);
+    int count;
+    count = 0;
+    for (int c = 0; c < 256; c++)
+      for (int r = 0; r < 128; r++)
+        if (raster[c][r] == 65535)
+          count = count + 1;
+    $display("INFO %s: %0d counters at 65535", what, count);
+    if (count < least)
+      fail($sformatf("%s: only %0d counters reach 65535, the run needs %0d", what, count, least));
+  endtask
+
+  // A counter gains at most one hit every 32 cycles from the ports, so the counters are loaded
+  // close to 65,535 through the bank models and then drawn over
+  task automatic test_saturation();
+    if (!model_is_zero())
+      drain_and_check(0, 0, "drain before the saturation run");
+    set_scale(0, 32);
+    ahb_write(REG_HOLDOFF, 32'h0);
+    preload_counters(0, 127, 0);
+
+    // Forward path: the same word at distances 1 to 3 crosses 65,535
+    set_acquisition(8, 0, 1'b0);
+    build_pair_record();
+    capture_record(1'b1, 1'b1, "pair record over full counters");
+    build_pair_record();
+    capture_record(1'b1, 1'b1, "second pair record over full counters");
+    build_hazard_record(8, 60, 1'b1);
+    capture_record(1'b1, 1'b1, "hazard record over full counters");
+    set_acquisition(2, 0, 1'b0);
+    build_random_record(2);
+    capture_record(1'b1, 1'b1, "random record over full counters");
+    wait_all_drawn("records over full counters");
+    expect_saturated(1500, "records over full counters");
+    drain_and_check(1, 0, "saturated raster drained by decay with shift 0");
+
+    // Saturated words read back from the banks stay at 65,535, then a clear drain
+    set_acquisition(1, 0, 1'b0);
+    build_random_record(1);
+    capture_record(1'b1, 1'b1, "random record over saturated counters");
+    set_acquisition(8, 0, 1'b0);
+    build_pair_record();
+    capture_record(1'b1, 1'b1, "pair record over saturated counters");
+    wait_all_drawn("records over saturated counters");
+    expect_saturated(1500, "records over saturated counters");
+    drain_and_check(0, 0, "saturated raster drained by clear");
+
+    // Upper half full again and decayed, lower half shows the clear
+    preload_counters(64, 127, 17);
+    build_pair_record();
+    capture_record(1'b1, 1'b1, "pair record over the full upper half");
+    wait_all_drawn("record over the full upper half");
+    expect_saturated(300, "record over the full upper half");
+    drain_and_check(1, 4, "saturated raster drained by decay with shift 4");
+    drain_and_check(0, 0, "decayed raster drained by clear");
   endtask
 
   // ============================================================
@@ -420,6 +495,13 @@
     bit        enable;
     bit        unused;
     bit        traffic_stop;
+
+    // Clear sweep after rst_smp_n alone while idle
+    mark_bank_accesses();
+    pulse_smp_reset(4);
+    after_smp_reset("rst_smp_n while idle");
+    check_sweep_accesses("clear sweep after rst_smp_n");
+    test_reset_release();
 
     // rst_smp_n alone in mid-drain, with a capture waiting and a command crossing
     set_scale(10, 40);
@@ -685,6 +767,199 @@
   endtask
 
   // ============================================================
+  // First edges after a reset release
+  // ============================================================
+  // Edge 0 is the first rising edge of a port's clock after its reset rises.
+
+  localparam int READOUT_FIRST_EDGE = 1043;
+  localparam int CONFIG_EDGE_LOW    = 11;
+  localparam int CONFIG_EDGE_HIGH   = 12;
+  localparam int RELEASE_WORDS      = 80;
+  localparam int RELEASE_TRIGGERS   = 12;
+
+  // Word sampled on edge e after the release, every sample on row e + 20 at the reset scale
+  function automatic bit [63:0] release_word(int edge_index);
+    bit [7:0] samples[8];
+    for (int j = 0; j < 8; j++)
+      samples[j] = 8'(2 * (edge_index + 20));
+    return pack_word(samples);
+  endfunction
+
+  // A DRAIN sent once READY is back reaches clk_smp before the clear sweep ends, so the first word
+  // of the cleared raster leaves on a fixed edge
+  task automatic check_readout_release(string what);
+    longint edge_index;
+    model_clear();
+    model_records    = 0;
+    model_frame_mark = 0;
+    frame_queue.delete();
+    readout_allowed  = readout_log.size();
+    ready_mode       = READY_HIGH;
+    // STATUS lags by three hclk cycles, so an earlier read can still show READY from before the reset
+    repeat (4) @(negedge hclk);
+    wait_status(STATUS_READY, STATUS_READY, 400, {what, ": READY after the release"});
+    expect_from_model();
+    drain_start = readout_log.size();
+    issue_drain();
+    if (smp_cycle - smp_release_cycle > READOUT_FIRST_EDGE - 100)
+      fail($sformatf("%s: DRAIN sent %0d cycles after the release, too late for the check", what,
+                     smp_cycle - smp_release_cycle));
+    collect_drain(drain_start, 20000, what);
+    edge_index = drain_first_time - smp_release_cycle;
+    $display("INFO %s: first readout word on clk_smp edge %0d", what, edge_index);
+    if (edge_index != READOUT_FIRST_EDGE)
+      fail($sformatf("%s: first readout word on clk_smp edge %0d, expected edge %0d", what, edge_index,
+                     READOUT_FIRST_EDGE));
+    check_frame_records(what);
+    wait_status(STATUS_DRAINING | STATUS_DRAIN_PEND | STATUS_BUSY, 32'h0, 4000, {what, ": drain end"});
+  endtask
+
+  // Address phases on hclk edges 0, 1 and 2, each writing its own register
+  task automatic ahb_writes_at_release();
+    ahb_count         = 3;
+    ahb_addr_list[0]  = REG_SCALE;
+    ahb_wdata_list[0] = 32'h00001111;
+    ahb_addr_list[1]  = REG_HOLDOFF;
+    ahb_wdata_list[1] = 32'h00002222;
+    ahb_addr_list[2]  = REG_DRAIN_CONFIG;
+    ahb_wdata_list[2] = 32'h00000030;
+    for (int i = 0; i < 3; i++)
+      ahb_write_list[i] = 1'b1;
+    ahb_run(1'b1);
+  endtask
+
+  task automatic check_ahb_release(string what);
+    if (ahb_wait_list[0] != 0 || ahb_wait_list[1] != 0)
+      fail($sformatf("%s: wait states on the transfers of hclk edges 0 and 1", what));
+    expect_register(REG_SCALE, MASK_SCALE, 32'h00002000, {what, ": write on hclk edge 0 ignored"});
+    expect_register(REG_HOLDOFF, MASK_HOLDOFF, 32'h0, {what, ": write on hclk edge 1 ignored"});
+    expect_register(REG_DRAIN_CONFIG, MASK_DRAIN_CONFIG, 32'h00000030, {what, ": write on hclk edge 2 taken"});
+    config_spc        = 1;
+    config_pretrigger = 0;
+    config_offset     = 8'd0;
+    config_gain       = 8'd32;
+  endtask
+
+  // tms for tck edges 0 to steps - 1 after the release, the last entering Shift-DR, then IDCODE shifted out
+  task automatic tap_release_scan(bit [7:0] tms_bits, int steps, string what);
+    bit [31:0] code;
+    bit        unused;
+    tms = tms_bits[0];
+    for (int e = 1; e < steps; e++)
+      tap_step(tms_bits[e], 1'b0, unused);
+    for (int i = 0; i < 32; i++)
+      tap_step(i == 31, 1'b0, code[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (code != IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE reads 0x%08h after tms entered Shift-DR on tck edge %0d", what, code, steps - 1));
+  endtask
+
+  // With tms 1, 0, 1, 0, 1, 0, 0 a TAP that took edge 1 would end in Pause-DR, and with 1, 1, 0, 1, 0, 0
+  // one that took edge 2 late would end in Run-Test/Idle
+  task automatic tap_release_checks(string what);
+    pulse_tap_reset(2);
+    tap_release_scan(8'b0010101, 7, {what, ", edge 1 ignored"});
+    pulse_tap_reset(2);
+    tap_release_scan(8'b001011, 6, {what, ", edge 2 taken"});
+  endtask
+
+  task automatic test_reset_release();
+    int        found;
+    bit [63:0] observed[FRAME_WORDS];
+
+    // rst_smp_n alone: the first word that capture can write was sampled on edge C - 3
+    set_scale(0, 32);
+    ahb_write(REG_HOLDOFF, 32'h0);
+    ahb_write(REG_DRAIN_CONFIG, 32'h0);
+    set_acquisition(1, 0, 1'b1);
+    smp_wait(40);
+    @(negedge clk_smp);
+    #(1.3);
+    rst_smp_n = 1'b0;
+    repeat (3) @(negedge clk_smp);
+    #(1.0);
+    for (int e = 0; e < RELEASE_WORDS; e++)
+      stream_queue.push_back({e <= RELEASE_TRIGGERS, release_word(e)});
+    @(negedge clk_smp);
+    rst_smp_n = 1'b1;
+    after_smp_reset("rst_smp_n with ENABLE set");
+    wait_record_count(1, 4000, "first record after rst_smp_n");
+    set_acquisition(1, 0, 1'b0);
+    readout_allowed = readout_allowed + FRAME_WORDS;
+    drain_start     = readout_log.size();
+    ahb_write(REG_COMMAND, COMMAND_DRAIN);
+    while (readout_log.size() < drain_start + FRAME_WORDS)
+      @(negedge clk_smp);
+    for (int w = 0; w < FRAME_WORDS; w++)
+      observed[w] = readout_log[drain_start + w];
+
+    // The record that matches names the first word written
+    found = -1;
+    for (int first = 0; first <= RELEASE_TRIGGERS && found < 0; first++) begin
+      model_clear();
+      record_words.delete();
+      for (int k = 0; k < 32; k++)
+        record_words.push_back(release_word(first + k));
+      model_add_record(1, 8'd0, 8'd32, 1);
+      found = first;
+      for (int w = 0; w < FRAME_WORDS && found >= 0; w++)
+        if (observed[w] != model_word(w))
+          found = -1;
+    end
+    $display("INFO first record after rst_smp_n starts with the word of clk_smp edge %0d", found);
+    if (found < CONFIG_EDGE_LOW - 3 || found > CONFIG_EDGE_HIGH - 3)
+      fail($sformatf("first record after rst_smp_n starts with the word of edge %0d, expected edge C - 3 for C = %0d or %0d",
+                     found, CONFIG_EDGE_LOW, CONFIG_EDGE_HIGH));
+    model_drain(0, 0);
+    model_records    = 1;
+    model_frame_mark = 1;
+    wait_status(STATUS_DRAINING | STATUS_DRAIN_PEND, 32'h0, 4000, "drain of the first record after rst_smp_n");
+
+    // rst_smp_n alone: first readout word, which also ends the record left waiting for a trigger
+    pulse_smp_reset(4);
+    check_readout_release("rst_smp_n alone");
+
+    // hresetn alone: the AHB port first takes the address phase of edge 2
+    @(negedge hclk);
+    #(2.7);
+    hresetn = 1'b0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_writes_at_release();
+    check_ahb_release("hresetn alone");
+
+    // trst_n alone: tms is first taken on edge 2
+    tap_release_checks("trst_n alone");
+
+    // All three together, each port counting edges of its own clock
+    fork
+      begin
+        @(negedge clk_smp);
+        #(1.3);
+        rst_smp_n = 1'b0;
+        repeat (4) @(negedge clk_smp);
+        rst_smp_n = 1'b1;
+      end
+      begin
+        @(negedge hclk);
+        #(2.7);
+        hresetn = 1'b0;
+        repeat (4) @(negedge hclk);
+        hresetn = 1'b1;
+        ahb_writes_at_release();
+      end
+      begin
+        pulse_tap_reset(2);
+        tap_release_scan(8'b001011, 6, "all three resets, edge 2 taken");
+      end
+    join
+    check_readout_release("all three resets");
+    check_ahb_release("all three resets");
+    tap_release_checks("trst_n after all three resets");
+  endtask
+
+  // ============================================================
   // Register file
   // ============================================================
 
@@ -903,6 +1178,7 @@
     bit [31:0] bypass_out;
     int        count;
     bit        unused;
+    longint    start;
 
     // IDCODE, then BYPASS
     tap_reset_by_tms();
@@ -968,30 +1244,49 @@
     model_drain(0, 0);
     check_frame_records("drain after BIST exit");
 
-    // TAP reset in mid-march, then functional traffic
+    // TAP reset in mid-march, early enough that the capture RAM march is cut short as well
     mbist_enter("second BIST");
     mbist_access(1'b1, 1'b1, status);
-    smp_wait(5000);
+    start = smp_cycle;
+    smp_wait(CUT_MARCH_CYCLES);
     mbist_access(1'b1, 1'b0, status);
     if (status[1])
-      fail("march done after 5000 cycles");
+      fail($sformatf("march done %0d cycles after START", smp_cycle - start));
     pulse_tap_reset(2);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     check_idcode("IDCODE after trst_n in mid-march");
-    wait_status(STATUS_BIST | STATUS_BUSY, 32'h0, 6000, "BIST exit by trst_n");
+    wait_status(STATUS_BIST, 32'h0, 2000, "BIST exit by trst_n");
 
-    // BIST entered again while the cut march would still be running. No bank may be touched before a START.
+    // BIST entered again while both cut marches would still be running. No macro may be touched before a START.
     tap_instruction(IR_MBIST);
     mbist_enter("BIST after trst_n in mid-march");
     mark_bank_accesses();
+    mark_capture_accesses();
+    $display("INFO BIST entered again %0d cycles after the cut START", smp_cycle - start);
+    if (smp_cycle - start > CAPTURE_MARCH_CYCLES - 200)
+      fail($sformatf("BIST entered again %0d cycles after START, after the cut capture march would have ended",
+                     smp_cycle - start));
     tap_idle(100);
     mbist_access(1'b1, 1'b0, status);
     if (status[23:1] != 23'h0)
       fail($sformatf("MBIST status %06h with no START since the march was cut short", status));
     check_no_bank_access("BIST mode with no START after trst_n in mid-march");
+    check_capture_accesses(0, 0, "BIST mode with no START after trst_n in mid-march");
+
+    // A START there runs a whole march from its first element
+    mark_bank_accesses();
+    mark_capture_accesses();
+    mbist_march(status, "march after trst_n in mid-march");
+    if (status[23:4] != 20'h0)
+      fail($sformatf("FAIL bits %05h on fault-free macros after trst_n in mid-march", status[23:4]));
+    check_capture_accesses(5 * 256, 5 * 256, "march after trst_n in mid-march");
+    for (int k = 0; k < BANKS; k++)
+      if (bank_reads[k] - reads_marked[k] != 5 * BANK_WORDS || bank_writes[k] - writes_marked[k] != 5 * BANK_WORDS)
+        fail($sformatf("march after trst_n in mid-march: bank %0d of partition %0d took %0d reads and %0d writes",
+                       k % 4, k / 4, bank_reads[k] - reads_marked[k], bank_writes[k] - writes_marked[k]));
     mbist_access(1'b0, 1'b0, status);
-    wait_status(STATUS_BIST | STATUS_BUSY, 32'h0, 6000, "BIST exit with no march");
+    wait_status(STATUS_BIST | STATUS_BUSY, 32'h0, 6000, "BIST exit after the march");
     read_record_count(count);
     model_clear();
     model_records    = count;
@@ -1288,6 +1583,8 @@
     // Back to IDCODE through Test-Logic-Reset
     tap_reset_by_tms();
     check_idcode("IDCODE after the pause scans");
+    if (tap_states_checked != 16'hFFFF)
+      fail($sformatf("tdo_enable checked in TAP states %04h only, every state is needed", tap_states_checked));
     expect_register(REG_STATUS, STATUS_BIST | STATUS_BUSY, 32'h0, "STATUS after the pause scans");
   endtask
 

@@ -11,6 +11,13 @@
 int unsigned bank_reads[16]      = '{default: 0};
 int unsigned bank_writes[16]     = '{default: 0};
 bit [31:0]   bank_stuck_bits[16] = '{default: 32'h0};
+
+// Words that the bench writes straight into the banks, applied on each change of bank_preload_serial
+int unsigned bank_preload_serial          = 0;
+int          bank_preload_count           = 0;
+int          bank_preload_slot[16384]     = '{default: -1};
+bit [9:0]    bank_preload_address[16384]  = '{default: 10'h0};
+bit [31:0]   bank_preload_data[16384]     = '{default: 32'h0};
 `endif
 
 module RM_IHPSG13_2P_1024x32_c2_bm_bist (
@@ -231,6 +238,13 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       bank_writes[slot] = bank_writes[slot] + 1;
     if (slot >= 0 && b_did_read)
       bank_reads[slot] = bank_reads[slot] + 1;
+  end
+
+  // Preload from the bench, taken only while the pipelines are idle
+  always @(bank_preload_serial) begin
+    for (int i = 0; i < bank_preload_count; i++)
+      if (bank_preload_slot[i] == slot)
+        memory[bank_preload_address[i]] <= bank_preload_data[i];
   end
 
   // No access in the cycle before or after a BIST enable change

@@ -4,6 +4,13 @@
 
 `timescale 1ns/1ps
 
+// Access counts of the four capture RAMs, indexed by K of u_capture_ramK and shared with the bench
+`ifndef CAPTURE_RAM_MONITOR
+`define CAPTURE_RAM_MONITOR
+int unsigned capture_reads[4]  = '{default: 0};
+int unsigned capture_writes[4] = '{default: 0};
+`endif
+
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -81,6 +88,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   integer part_begin;
   integer part_end;
   integer found_at;
+  integer slot;
 
   initial begin
     fault_active  = 1'b0;
@@ -91,6 +99,15 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     for (index = 0; index < path.len(); index = index + 1)
       if (path[index] != "\\" && path[index] != " ")
         instance_name = {instance_name, path.substr(index, index)};
+    // Monitor slot from the RAM number in the name
+    slot = -1;
+    for (index = 0; index + 11 < instance_name.len(); index = index + 1)
+      if (instance_name.substr(index, index + 10) == "capture_ram" && instance_name[index + 11] >= "0" &&
+          instance_name[index + 11] <= "3")
+        slot = instance_name[index + 11] - "0";
+    if (slot < 0)
+      $error("%m: no capture RAM number in the instance name");
+
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
     // Each dotted part of the fault name is searched in order, because
@@ -175,6 +192,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     if (clock_seen && !a_enable && !b_enable)
       $error("%m: macro clock edge with no port enabled at %0t", $time);
     clock_seen = 1'b1;
+    if (slot >= 0 && a_did_write)
+      capture_writes[slot] = capture_writes[slot] + 1;
+    if (slot >= 0 && a_did_read)
+      capture_reads[slot] = capture_reads[slot] + 1;
   end
 
   // Port B
@@ -194,6 +215,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       check_collision;
     if (b_enable && (b_read || b_write))
       check_access_window;
+    if (slot >= 0 && b_did_write)
+      capture_writes[slot] = capture_writes[slot] + 1;
+    if (slot >= 0 && b_did_read)
+      capture_reads[slot] = capture_reads[slot] + 1;
   end
 
   // No access in the cycle before or after a BIST enable change
