@@ -34,7 +34,7 @@ ci-function: model-test
 	signoff run signoff/rasterizer.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/ci-rasterizer
 	signoff run signoff/raster_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/ci-partition
 
-ci-flow: partition-check partition-check-fails early-partition early-rasterizer xcheck xcheck-fails \
+ci-flow: partition-check partition-check-fails early-partition early-rasterizer xcheck xcheck-fails mutant-proof mutant-proof-fails \
          scan-sim-partition scan-sim-fails
 
 # --------------------------------------------------------------
@@ -135,3 +135,6 @@ handoff: partition-final partition-views top-views
 	cp flow/rasterizer/func.sdc flow/rasterizer/shift.sdc flow/rasterizer/mbist.sdc flow/rasterizer/capture.sdc \
 	  $(HANDOFF_DIR)/rasterizer/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+
+include $(REPO_ROOT)/tests/handoff/rules.mk
+include $(REPO_ROOT)/tests/formal/rules.mk
