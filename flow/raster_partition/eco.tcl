@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] session.tcl]
 set ::clock_tree_built 1
 open_stage $build_dir/route.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# The smallest buffer is barred from here on. Repair strung it as a
+# repeater on a 260 um BIST address net in run R12, whose bank pins then
+# saw 0.74 ns of slew against their 0.60 ns limit.
+set_dont_use sg13g2_buf_1
 set block [ord::get_db_block]
 routing_layers
 
@@ -82,8 +87,9 @@ if {$repair_needed} {
   # Routed nets longer than their global routes break slew limits
   # that were met before, on clock gate enables among others. The
   # margins cover the nets that the routing below lengthens again and
-  # the higher wire RC of the slow sign-off extraction.
-  repair_design -slew_margin 20 -cap_margin 20
+  # the higher wire RC of the slow sign-off extraction (a register
+  # output at 305 fF against 300 fF in run R12 with margins of 20%).
+  repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin $setup_margin_ns -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
   set_case_analysis 0 [get_ports scan_en]

@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 open_stage $build_dir/cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The smallest buffer is barred from here on. Repair strung it as a
+# repeater on a 260 um BIST address net in run R12, whose bank pins then
+# saw 0.74 ns of slew against their 0.60 ns limit.
+set_dont_use sg13g2_buf_1
+
 # --------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------

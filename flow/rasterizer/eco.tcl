@@ -229,6 +229,7 @@ repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
+mend_hold eco_hold_func 0.0
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Hold in the test modes. Each mode's constraints replace the others,
@@ -245,6 +246,7 @@ foreach mode {shift capture mbist} {
   puts $summary [format "%-8s before hold repair: slow hold %7.3f fast hold %7.3f" $mode \
     [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
   repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 2
+  mend_hold eco_hold_$mode 0.0
   puts $summary [format "%-8s after hold repair:  slow hold %7.3f fast hold %7.3f  setup %7.3f" $mode \
     [worst_slack -corner slow -min] [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
 }

@@ -128,6 +128,7 @@ foreach round {1 2} {
   repair_design
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+  mend_hold route_hold_${round} 0.0
   detailed_placement -max_displacement $displacement
   global_route -end_incremental -congestion_report_file $congestion_report
   estimate_parasitics -global_routing

@@ -60,3 +60,44 @@ proc open_stage {database} {
 proc tighten_readout {} {
   set_input_delay {*}[at_mean_arrival clk_smp] -max [expr {4.5 + 0.6}] [get_ports readout_ready]
 }
+
+# --------------------------------------------------------------
+# Remaining hold misses
+# --------------------------------------------------------------
+# repair_timing -hold leaves a few endpoints that it cannot mend
+# within its margin (RSZ-0064), such as a gated join register behind a
+# slice register whose Q drives it directly. Each such endpoint with
+# setup room to spare gets delay cells in front of its pin, one a
+# round, beside the pin. Endpoints are named first, because a path
+# list is freed by the next timing query.
+proc mend_hold {prefix margin_ns} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach round {1 2 3 4 5 6} {
+    set names {}
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin_ns] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+          lappend names [get_full_name $pin]
+        }
+      }
+    }
+    set mended 0
+    foreach name [lsort -unique $names] {
+      set pin [sta::find_pin $name]
+      if {[get_property $pin slack_max] < 1.0} continue
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr count
+      incr mended
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+    puts "hold round $round: [llength [lsort -unique $names]] endpoints under $margin_ns ns, $mended delayed"
+    if {!$mended} break
+  }
+  return $count
+}
