@@ -88,7 +88,7 @@ place: partition-check top-place top-ir early-partition early-rasterizer-placed
 SIGNOFF_STEPS = signoff-partition signoff-top flat-timing flat-ir final-targets \
                 scan-sim-final-partition scan-sim-final-top xcheck handoff
 
-.PHONY: signoff signoff-build signoff-partition signoff-top handoff
+.PHONY: signoff signoff-build signoff-partition signoff-top
 
 signoff:
 	$(MAKE) --no-print-directory VIEWS_FROM=final signoff-build
@@ -105,36 +105,11 @@ signoff-top: top-final signoff-partition
 # --------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------
-TOP_VIEWS   = $(TOP_BUILD)/views
-HANDOFF_DIR = $(BUILD_DIR)/handoff
+# The views are built from the final databases by flow/handoff, which
+# starts no flow stage of its own.
+.PHONY: handoff
 
-.PHONY: top-views
-
-top-views: top-final
-	for corner in slow typ fast; do \
-	  $(STAGE) $(TOP_VIEWS)/rasterizer_$$corner.lib \
-	    $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.spef $(TOP_FLOW)/views.tcl $(TOP_FLOW)/func.sdc \
-	    $(PARTITION_VIEWS)/raster_partition_$$corner.lib -- \
-	    env VIEW_CORNER=$$corner VIEW_DB=$(TOP_BUILD)/final/final.odb VIEW_SPEF=$(TOP_BUILD)/final/final.spef \
-	    VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) $(TOP_FLOW)/views.tcl || exit 1; \
-	done
-
-handoff: partition-final partition-views top-views
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/raster_partition $(HANDOFF_DIR)/rasterizer
-	cp $(PARTITION_FINAL)/final.gds $(HANDOFF_DIR)/raster_partition/raster_partition.gds
-	cp $(PARTITION_FINAL)/final.v $(HANDOFF_DIR)/raster_partition/raster_partition.v
-	cp $(PARTITION_FINAL)/final.spef $(HANDOFF_DIR)/raster_partition/raster_partition.spef
-	cp $(PARTITION_VIEWS)/raster_partition.lef $(PARTITION_VIEWS)/raster_partition_*.lib $(HANDOFF_DIR)/raster_partition/
-	cp flow/raster_partition/func.sdc flow/raster_partition/shift.sdc flow/raster_partition/mbist.sdc \
-	  $(HANDOFF_DIR)/raster_partition/
-	cp $(TOP_BUILD)/final/final.gds $(HANDOFF_DIR)/rasterizer/rasterizer.gds
-	cp $(TOP_BUILD)/final/final.v $(HANDOFF_DIR)/rasterizer/rasterizer.v
-	cp $(TOP_BUILD)/final/final.spef $(HANDOFF_DIR)/rasterizer/rasterizer.spef
-	cp $(TOP_VIEWS)/rasterizer.lef $(TOP_VIEWS)/rasterizer_*.lib $(HANDOFF_DIR)/rasterizer/
-	cp flow/rasterizer/func.sdc flow/rasterizer/shift.sdc flow/rasterizer/mbist.sdc flow/rasterizer/capture.sdc \
-	  $(HANDOFF_DIR)/rasterizer/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+handoff: handoff-views
 
 include $(REPO_ROOT)/tests/handoff/rules.mk
 include $(REPO_ROOT)/tests/formal/rules.mk

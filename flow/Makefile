@@ -150,3 +150,4 @@ partition-clean:
 # --------------------------------------------------------------
 include $(FLOW_DIR)/rasterizer/rules.mk
 include $(FLOW_DIR)/checks/rules.mk
+include $(FLOW_DIR)/handoff/rules.mk
