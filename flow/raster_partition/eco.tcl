@@ -148,8 +148,37 @@ if {$repair_needed} {
   }
   check_antennas -report_file $report_dir/eco_antennas.txt
   set drc_file [open $drc_report]
-  set markers [regexp -all {violation type} [read $drc_file]]
+  set drc_text [read $drc_file]
   close $drc_file
+  set markers [regexp -all {violation type} $drc_text]
+
+  # The router can leave a signal net shorted to a Metal5 strap over a
+  # bank after its last iteration (run R13: one net, five shorts). The
+  # signal nets named in the report lose their wires and are routed once
+  # more, on fresh guides.
+  if {$markers > 0} {
+    set names {}
+    foreach {match name} [regexp -all -inline {net:([^ \t\n]+)} $drc_text] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set names [$net getName] $net
+      }
+    }
+    puts "eco: [dict size $names] nets in router violations routed again"
+    global_route -start_incremental
+    dict for {name net} $names {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route \
+      -output_drc            $drc_report \
+      -verbose               1
+    set drc_file [open $drc_report]
+    set markers [regexp -all {violation type} [read $drc_file]]
+    close $drc_file
+  }
   if {$markers > 0} {
     write_db $build_dir/eco_violations.odb
     error "the rerouted partition keeps $markers routing violations, see $drc_report"

@@ -320,6 +320,7 @@ if {$markers > 0} {
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+connect_supplies
 check_placement -verbose
 puts $summary "repaired, routed timing in the next stage's summary"
 close $summary

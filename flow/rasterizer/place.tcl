@@ -119,6 +119,7 @@ dict for {net_name entries} $shared_nets {
   }
 }
 puts "capture RAMs: $read_buffers read-data buffers, $channel_buffers pin channel buffers"
+connect_supplies
 detailed_placement -max_displacement $displacement
 
 # Tie cells beside their loads

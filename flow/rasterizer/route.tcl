@@ -75,6 +75,7 @@ foreach inst [$block getInsts] {
 }
 puts "$diode_count partition antenna diodes"
 global_connect
+connect_supplies
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 
@@ -199,6 +200,7 @@ if {$markers > 0} {
 # beside routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+connect_supplies
 check_placement -verbose
 
 write_db $build_dir/route.odb

@@ -101,3 +101,29 @@ proc mend_hold {prefix margin_ns} {
   }
   return $count
 }
+
+# --------------------------------------------------------------
+# Supplies of untouchable cells
+# --------------------------------------------------------------
+# global_connect skips cells marked dont_touch (ODB-0383), such as the
+# capture RAM pin buffers, so their supply pins are joined here.
+proc connect_supplies {} {
+  set block [ord::get_db_block]
+  set power  [$block findNet VDD]
+  set ground [$block findNet VSS]
+  set joined 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} continue
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER"} {
+        $iterm connect $power
+        incr joined
+      } elseif {$type eq "GROUND"} {
+        $iterm connect $ground
+        incr joined
+      }
+    }
+  }
+  puts "supply pins joined outside global_connect: $joined"
+}
