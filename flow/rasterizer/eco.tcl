@@ -155,9 +155,11 @@ puts "port register balance: $port_moves moves"
 # Partition clock balance
 # --------------------------------------------------------------
 # The four copies share one timing model, so their registers arrive
-# with their clk_smp pins. A pin more than 0.08 ns before the latest at
-# the slow corner gets a delay cell or a buffer in front of it, beside
-# its leaf buffer in C, until it is within that.
+# with their clk_smp pins. The earliest pin is delayed a step a round
+# until all four lie within 0.08 ns at the slow corner. The first step
+# is a sg13g2_buf_16 beside the pin, because a small buffer on the
+# heavy clock pin added over 0.5 ns, and later steps put delay cells
+# ahead of that buffer.
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition} {
@@ -165,26 +167,30 @@ foreach inst [$block getInsts] {
   }
 }
 set partition_moves 0
-foreach round {1 2 3 4 5 6} {
-  set latest 0.0
+foreach round {1 2 3 4 5 6 7 8 9 10 11 12} {
+  set arrivals {}
   foreach name $partition_clock_pins {
-    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+    dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
   }
-  set moved 0
-  foreach name $partition_clock_pins {
-    set wanted [expr {$latest - [get_property [get_pins $name] arrival_max_rise]}]
-    puts [format "partition clock round %d: %s %.3f ns before the latest" $round $name $wanted]
-    if {$wanted <= 0.08} continue
-    set cell [expr {$wanted > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    set leaf [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
-    lassign [[$leaf getInst] getLocation] leaf_x leaf_y
-    incr partition_moves
-    incr moved
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-      -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
-      -buffer_name partition_clock_delay_$partition_moves -net_name partition_clock_$partition_moves
+  set ordered [lsort -real -stride 2 -index 1 $arrivals]
+  lassign [lrange $ordered 0 1] earliest earliest_time
+  set latest_time [lindex $ordered end]
+  set spread [expr {$latest_time - $earliest_time}]
+  puts [format "partition clock round %d: spread %.3f ns, earliest %s" $round $spread $earliest]
+  if {$spread <= 0.08} break
+  incr partition_moves
+  set leaf [[$block findITerm $earliest] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  lassign [$driver getLocation] leaf_x leaf_y
+  set location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]]
+  if {![string match partition_clock_* [$driver getName]]} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $earliest] -location $location \
+      -buffer_name partition_clock_buffer_$partition_moves -net_name partition_clock_net_$partition_moves
+  } else {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin [$driver getName]/A] \
+      -location $location \
+      -buffer_name partition_clock_delay_$partition_moves -net_name partition_clock_net_$partition_moves
   }
-  if {!$moved} break
 }
 puts "partition clock balance: $partition_moves cells"
 
@@ -234,9 +240,12 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Hold in the test modes. Each mode's constraints replace the others,
 # since OpenSTA keeps one set, and setup is timed again in func last.
+# The sign-off SDC helper refuses a second input delay on a port that
+# had one with a reference pin, so its record is cleared with the rest.
 proc load_mode {mode} {
   global top_dir platform_dir eco_spef
   sta::clear_sta
+  set ::clock_arrival::referenced {}
   read_sdc $top_dir/$mode.sdc
   source $platform_dir/setRC.tcl
   read_spef $eco_spef
@@ -301,9 +310,12 @@ set drc_report $report_dir/${eco_name}_drc.rpt
 detailed_route \
   -output_drc            $drc_report \
   -verbose               1
+# The ECO's global route is allowed congestion at the east end of C,
+# and so is each antenna round's, or the router refuses its guides
+# (DRT-0352).
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas sg13g2_antennanp
+  repair_antennas sg13g2_antennanp -allow_congestion
   detailed_route \
     -output_drc            $drc_report \
     -verbose               1
