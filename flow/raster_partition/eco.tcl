@@ -159,7 +159,10 @@ if {$repair_needed} {
   if {$markers > 0} {
     set names {}
     foreach {match name} [regexp -all -inline {net:([^ \t\n]+)} $drc_text] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set names [$net getName] $net
       }
