@@ -656,32 +656,39 @@ would add to the crowding at the macro edge (run R4).
 7.1 Partition outline
 ---------------------
 
-The partition is a rectangle of about 2:1 whose cells and macros fill 53%
-of it. The floorplan script derives the outline from the synthesized
-netlist, as below. Flip-flops are counted at the size of their scan
-equivalents, because scan replacement comes after the outline is fixed.
-The width is rounded to a multiple of the 20 um strap pitch, so that the
-width plus the 40 um channel is one too (section 8.3). The height is a
-whole number of 3.78 um rows, with one spare row at the north and at the
-south edge that keeps the via stacks of the outermost rails inside the
-outline. This replaces the first estimate of 14,000 cells of 24 um2, which
-gave 2,280 x 1,145 um.
+The partition is a rectangle of about 2:1 whose routed cells and macros
+fill 53% of its core. The floorplan script derives the outline from the
+synthesized netlist, as below. Flip-flops are counted at the size of their
+scan equivalents, because scan replacement comes after the outline is
+fixed. Placement, the clock tree and timing repair then add about a third
+to that area. In run R9 the 173,642 um2 of synthesized cells became
+230,940 um2 once routed (fill left out), which filled 55.5% of a core sized
+for 53% of the synthesized area. The script therefore scales the
+synthesized area by 1.33 before dividing by 0.53. The width is rounded to
+a multiple of the 20 um strap pitch, so that the width plus the 40 um
+channel is one too (section 8.3). The core is a whole number of 3.78 um
+rows, with one spare row at the north and at the south edge that keeps the
+via stacks of the outermost rails inside the outline, and it stops one
+0.48 um site inside the east and west edges, so that the cells' wells stay
+inside the outline too.
 
 .. code-block:: text
 
    macros          4 x 685.49 x 385.37          = 1,056,669 um2
    cells           synthesized                  =   145,729 um2
                    with scan flip-flops         =   173,642 um2
-   sum                                          = 1,230,311 um2
-   outline         1,230,311 / 0.53             = 2,321,341 um2
-   at 2:1          2,155 x 1,077 um
-   width           nearest multiple of 20 um    = 2,160 um
-   height          (284 + 2) rows x 3.78 um     = 1,081.08 um
-   chosen          2,160 x 1,081.08 um          = 2,335,133 um2
-   planned         1,230,311 / 2,335,133        = 52.7 %
+                   routed, x 1.33               =   230,944 um2
+   sum                                          = 1,287,613 um2
+   core            1,287,613 / 0.53             = 2,429,459 um2
+   width           sqrt(2 x core), to 20 um     = 2,200 um
+   rows            core / (2,199.04 x 3.78)     = 292
+   height          (292 + 2) rows x 3.78 um     = 1,111.32 um
+   outline         2,200 x 1,111.32 um          = 2,444,904 um2
+   planned         1,287,613 / 2,427,251        = 53.0 % of the core
 
-Scan insertion and placement buffering add to the cell area, and the
-placed partition fills 54.2% of its row area (measured).
+The outline lies inside the specification's range of 2,410,000 to
+2,490,000 um2. The placed partition fills 51.8% of its core and the routed
+one the figure given in the run records.
 
 7.2 Partition placement and pins
 --------------------------------
@@ -690,10 +697,10 @@ The four banks sit side by side in pairs in the middle of the width. Banks
 0 and 1 are flush with the north edge as drawn (R0), with their pins
 facing south. Banks 2 and 3 are flush with the south edge, mirrored about
 the x axis (MX), with their pins facing north. The band between the two
-pin edges is 310 um high (1,081.08 - 2 x 385.37) and holds the four bank
+pin edges is 341 um high (1,111.32 - 2 x 385.37) and holds the four bank
 pipelines, each next to its macro, with their read and write buses and
 clock buffers. The macros and the 20 um gap between the two of a row take
-1,391 um of the width, which leaves about 385 um at each end. The queue
+1,391 um of the width, which leaves about 405 um at each end. The queue
 and the splitter lie in the west region next to the input group, and the
 drain engine in the east region next to the drain group. Each macro has a placement halo, and no
 grid below Metal5 runs over a macro.
@@ -718,9 +725,10 @@ about a twelfth of the outline each.
 
 .. code-block:: text
 
-   width           s + 2 w + 40 = 960 + 2 x 2,160 + 40     = 5,320 um
-   height          2 h + 40 = 2 x 1,081.08 + 40            = 2,202.16 um
-   keep-out        960 x 1,081.08 / (5,320 x 2,202.16)     = 8.86 %
+   width           s + 2 w + 40 = 960 + 2 x 2,200 + 40     = 5,400 um
+   height          2 h + 40 = 2 x 1,111.32 + 40            = 2,262.64 um
+   outline         5,400 x 2,262.64                        = 12,218,256 um2
+   keep-out        960 x 1,111.32 / (5,400 x 2,262.64)     = 8.73 %
 
 The placement of each item is given in the following table, with x from
 the west edge and y from the south edge.
@@ -730,20 +738,21 @@ the west edge and y from the south edge.
    ========================= ====================== ====================== ====================
    Item                      x range (um)           y range (um)           Size (um)
    ========================= ====================== ====================== ====================
-   outline                   0 to 5,320             0 to 2,202.16          5,320 x 2,202.16
-   top slot                  0 to 960               1,121.08 to 2,202.16   960 x 1,081.08
-   ``u_partition0``, R0      960 to 3,120           1,121.08 to 2,202.16   2,160 x 1,081.08
-   channel ``V1``            3,120 to 3,160         1,121.08 to 2,202.16   40 x 1,081.08
-   ``u_partition1``, R0      3,160 to 5,320         1,121.08 to 2,202.16   2,160 x 1,081.08
-   channel ``C``             0 to 5,320             1,081.08 to 1,121.08   5,320 x 40
-   ``u_partition2``, MX      0 to 2,160             0 to 1,081.08          2,160 x 1,081.08
-   channel ``V2``            2,160 to 2,200         0 to 1,081.08          40 x 1,081.08
-   ``u_partition3``, MX      2,200 to 4,360         0 to 1,081.08          2,160 x 1,081.08
-   keep-out                  4,360 to 5,320         0 to 1,081.08          960 x 1,081.08
+   outline                   0 to 5,400             0 to 2,262.64          5,400 x 2,262.64
+   top slot                  0 to 960               1,151.32 to 2,262.64   960 x 1,111.32
+   ``u_partition0``, R0      960 to 3,160           1,151.32 to 2,262.64   2,200 x 1,111.32
+   channel ``V1``            3,160 to 3,200         1,151.32 to 2,262.64   40 x 1,111.32
+   ``u_partition1``, R0      3,200 to 5,400         1,151.32 to 2,262.64   2,200 x 1,111.32
+   channel ``C``             0 to 5,400             1,111.32 to 1,151.32   5,400 x 40
+   ``u_partition2``, MX      0 to 2,200             0 to 1,111.32          2,200 x 1,111.32
+   channel ``V2``            2,200 to 2,240         0 to 1,111.32          40 x 1,111.32
+   ``u_partition3``, MX      2,240 to 4,440         0 to 1,111.32          2,200 x 1,111.32
+   keep-out                  4,440 to 5,400         0 to 1,111.32          960 x 1,111.32
    ========================= ====================== ====================== ====================
 
 All channels are 40 um wide. A change of the partition outline moves the
-top outline with it by the same arithmetic.
+top outline with it by the same arithmetic. The outline lies under the
+specification's ceiling of 12,600,000 um2.
 
 .. code-block:: text
 
@@ -821,7 +830,10 @@ straps across ``C``, and its TopMetal2 crosses the keep-out.
 
 Each rail enters at five TopMetal2 taps from the chip's core ring. Three
 lie on the north edge at about 1/6, 1/2 and 5/6 of the width, and two on
-the south edge west of the keep-out. TopMetal2 runs east to west, so
+the south edge west of the keep-out. Each tap is 160 x 30 um, because the
+kit draws TopMetal2 no wider than 30 um without slits, and its edges lie
+on a 10 nm grid. Its TopVia2 arrays land only on TopMetal1 straps at least
+as wide as the array, so none lands on a strap cut at a partition edge. TopMetal2 runs east to west, so
 current reaches the middle of the die north to south on the partition
 TopMetal1 straps.
 
@@ -841,8 +853,8 @@ width s and partition width w, so p must divide both s and w + 40.
    coverage        5 / 20 = a quarter of the area per rail
    gap             5 um between straps, room for one 1.64 um signal track
    slot            s = 960 = 48 p
-   partition       w + 40 = 2,160 + 40 = 2,200 = 110 p
-   offsets         960 = 48 p, 1,240 = 62 p, 3,160 = 158 p
+   partition       w + 40 = 2,200 + 40 = 2,240 = 112 p
+   offsets         960 = 48 p, 1,280 = 64 p, 3,200 = 160 p
 
 The straps take half of TopMetal1, within the layer's density limit of
 70%. The partition floorplan rounds the width to a multiple of p, so the
@@ -1021,9 +1033,17 @@ It computes its expectations from the specification and compares the case
 files word by word. Its SRAM models have the macros'
 ports and function, flag a read and a write of one address on the same
 edge on the functional and on the BIST ports, flag a clock edge with no
-port enabled, count the reads and writes of each bank, and can hold bits
-of named banks stuck for the fault run. The bench holds the writes of each
-bank to the stripes whose mask touches it plus 1,024 per drain. The power-on
+port enabled, count the reads and writes of each bank and of each capture
+RAM, and can hold bits of named banks stuck for the fault run. The bench
+holds the writes of each bank to the stripes whose mask touches it plus
+1,024 per drain, and a clear sweep to 1,024 writes and no read. A counter
+gains at most one hit every 32 cycles from the ports, so saturation would
+take about 2.6 million cycles. The bank models therefore also take words
+from the bench, which loads counters close to 65,535 while the pipelines
+are idle and books the same values in its own raster. A monitor follows
+the TAP state from ``tck``, ``tms`` and ``trst_n`` and checks ``tdo`` and
+``tdo_enable`` on every rising edge of ``tck`` and that they change only
+on a falling edge or at the assertion of ``trst_n``. The power-on
 sequence releases each reset until its synchronizers have filled and
 asserts it again, so that gated registers are cleared from any start
 state. Each run has a
@@ -1060,14 +1080,24 @@ table.
      - One raster word at every stripe distance from 1 to 3 with gaps, a
        drain started with a stripe in flight on the first and on the last
        drained word, the case ``steep_n8``, and N changed while a captured
-       record waits.
+       record waits. Then saturation: every counter loaded within 40 of
+       65,535, records at N = 8 that hit one word in consecutive cycles
+       through the forward path, drains by decay with shift 0, by clear and
+       by decay with shift 4 of saturated counters, and a clear drain that
+       shows the decayed values.
    * - ``resets``
      - Each reset alone in mid-traffic, with an access in the first cycle
        after it ends. The resets at their minimum length alone and
        together, from a random start and in each cycle of a crossing. The
        configuration in force after ``rst_smp_n``, a cancelled command,
        a reset in mid-drain followed by a full readout, and a zero raster
-       after reset.
+       after reset. The first edges of section 5.3 for each reset alone and
+       for all three together: the first captured word sampled on edge
+       C - 3 (C = 11 or 12), the first readout word on edge 1043, the AHB
+       address phase of edge 2 taken and those of edges 0 and 1 ignored,
+       and ``tms`` taken from edge 2 in two sequences that reach Shift-DR
+       only when edge 1 is ignored and edge 2 is taken. The clear sweep after
+       ``rst_smp_n`` writes every word once and reads none.
    * - ``ahb``
      - Back-to-back writes to each ``clk_smp`` register, readback,
        unused addresses, and ``DRAIN`` commands while pending, while
@@ -1076,9 +1106,13 @@ table.
      - Instruction and data scans with Pause-IR, Pause-DR and Exit2
        excursions and captures without a shift, ``IDCODE``, then BIST of all
        20 macros entered during full-rate capture and accumulation with all
-       fail flags 0, then a TAP reset mid-march after which BIST entered
-       again starts no access, followed by traffic that must be drawn
-       correctly on a cleared raster.
+       fail flags 0, then a TAP reset 300 cycles into a march, while the
+       capture RAM march still runs. BIST entered again within that march
+       starts no access on any of the 20 macros before a ``START``, and the
+       march after it takes a whole march time, reports no fail and makes
+       exactly five reads and five writes of every word. Traffic follows
+       that must be drawn correctly on a cleared raster. ``tdo_enable`` is
+       checked in all 16 TAP states.
    * - ``bist_fault``
      - A stuck bit in one bank of one partition, reported by that fail
        flag alone, then two marches with a stuck bit in every bank at the

@@ -116,7 +116,36 @@ A dash marks a figure that the stage reached does not give.
      - 5 shorts
      - 395,514
 
-R5, R9 and R11 figures come from the sign-off command's own extraction,
+   * - R12
+     - raster_partition
+     - GDS, whole sign-off run
+     - +0.173
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 229,920
+   * - R13
+     - raster_partition
+     - ECO stopped, five shorts on one net
+     - -
+     - -
+     - -
+     - 0
+     - 5 shorts
+     - -
+   * - R14
+     - rasterizer
+     - ECO routed clean, stopped at the supply join
+     - +0.124
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - -
+
+R5, R9, R11 and R12 figures come from the sign-off command's own extraction,
+R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
 ``runs/signoff.csv`` holds the main figures of R9 and R11 as ``signoff run --record``
 wrote them, and later whole runs are compared with it. R6 and R8 figures are
@@ -126,6 +155,11 @@ Records:
 
 * ``r1-trial-placement.rst``: the first placement of both levels, the
   bench and its mutants, and the flat IR estimate.
+* ``r12-partition-outline.rst``: the partition on its routed-area outline.
+* ``r13-partition-eco-short.rst``: the partition ECO stopped on one scan
+  branch over bank 3.
+* ``r14-top-new-outline.rst``: the top on the new outline, stopped after
+  its ECO's routing.
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

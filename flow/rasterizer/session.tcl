@@ -106,13 +106,16 @@ proc mend_hold {prefix margin_ns} {
 # Supplies of untouchable cells
 # --------------------------------------------------------------
 # global_connect skips cells marked dont_touch (ODB-0383), such as the
-# capture RAM pin buffers, so their supply pins are joined here.
+# capture RAM pin buffers, and refuses to connect them (ODB-0369), so
+# their supply pins are joined here with the mark lifted for the moment.
 proc connect_supplies {} {
   set block [ord::get_db_block]
   set power  [$block findNet VDD]
   set ground [$block findNet VSS]
   set joined 0
   foreach inst [$block getInsts] {
+    set untouchable [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} continue
       set type [[$iterm getMTerm] getSigType]
@@ -124,6 +127,7 @@ proc connect_supplies {} {
         incr joined
       }
     }
+    $inst setDoNotTouch $untouchable
   }
   puts "supply pins joined outside global_connect: $joined"
 }

@@ -1,0 +1,160 @@
+.. ==============================================================
+.. integration.rst  integration notes for the chip
+.. ==============================================================
+
+=======================================
+Carnedd-RAW rasterizer: integration
+=======================================
+
+1 Design
+========
+
+The rasterizer is delivered as a hardened top level, ``rasterizer``, of
+5,400 x 2,262.64 um, which holds four instances of one hardened partition,
+``raster_partition``, of 2,200 x 1,111.32 um. The function, the registers
+and the ports are given in "Carnedd-RAW rasterizer: interface". This
+document gives what the chip needs to place, supply, time and test the
+block. Figures name the run that gave them. The design is not signed off
+(section 9), so the views are those of the best routed databases.
+
+The views are built by ``make handoff`` into ``build/handoff``, from the
+final databases and the sign-off runs that read them. They are listed in
+the following table.
+
+.. table:: Views
+
+   ======================== ============================================================
+   View                     Contents
+   ======================== ============================================================
+   GDS                      each level's final stream, the partition inside the top
+   LEF                      abstract of each level, the partition's being the one that
+                            the top's flow and sign-off read
+   Liberty                  timing model of each level at the slow, typical and fast
+                            corners, one corner a session, from extracted parasitics
+   netlist                  final netlist with and without supply pins
+   SPEF                     nominal extraction, and the kit's maximum and minimum rule
+                            sets (these do not bracket the nominal set, section 9)
+   SDC                      ``func``, ``shift``, ``capture`` and ``mbist``; each sources
+                            the sign-off SDC helper and needs the full netlist
+   manifest                 run, commit, source database and checksum of every file
+   ======================== ============================================================
+
+2 Ports
+=======
+
+The signal pins lie on three edges of the top: the sample clock, the reset
+and the sample inputs on the west edge, the readout stream on the east
+edge, and AHB, JTAG, scan and ``hclk`` on the north edge. Every input is
+assumed driven by an ``sg13g2_buf_4`` and every output loaded with 10 fF.
+The budgets are given in the following table, as fractions of the clock
+period taken outside the block, measured from the mean clock arrival at
+the block's own port registers.
+
+.. table:: Port budgets
+
+   ============================================== ============ ================ ================
+   Ports                                          Clock        Input delay      Output delay
+   ============================================== ============ ================ ================
+   ``adc_sample``, ``adc_trigger``                ``clk_smp``  4.0 ns
+   ``readout_ready``                              ``clk_smp``  4.5 ns
+   ``readout_data``, ``readout_valid``            ``clk_smp``                   5.0 ns
+   ``ahb_*`` inputs                               ``hclk``     9.0 ns
+   ``ahb_*`` outputs                              ``hclk``                      8.0 ns
+   ``tms``, ``tdi``, ``scan_en``, ``scan_in``     ``tck``      25 ns
+   ``scan_out``                                   ``tck``                       25 ns
+   ``tdo``, ``tdo_enable`` (falling edge)         ``tck``                       12.5 ns
+   resets in shift and capture                    ``tck``      25 ns
+   ============================================== ============ ================ ================
+
+``test_mode`` is static. ``tdo_enable`` is the output enable of the
+``tdo`` pad (interface, section 7).
+
+3 Clocks
+========
+
+The block has three clocks: ``clk_smp`` at 100 MHz, ``hclk`` at 50 MHz and
+``tck`` at 20 MHz. In scan shift and capture ``tck`` clocks every register
+through the clock muxes. Each clock's tree is built inside the block, and
+the port budgets above are referred to the mean arrival at the port
+registers, so the chip sees an ideal clock at the pin. The insertion
+delays and the skew at the port registers are those of the sign-off run
+of the top (section 8).
+
+4 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer. The minimum lengths are 4 ``clk_smp`` cycles for
+``rst_smp_n``, 4 ``hclk`` cycles for ``hresetn`` and 2 ``tck`` cycles for
+``trst_n`` (interface, section 5). With ``test_mode`` = 1 the resets act
+directly, and the tester drives them on the falling edge of ``tck`` like
+any other input. The first accepted transfer after each release is given
+in "Carnedd-RAW rasterizer: specification", section 5.3.
+
+5 Scan
+======
+
+Eight chains run from ``scan_in[k]`` through a partition chain and then a
+segment of the top's own flip-flops to ``scan_out[k]``. Chains 2k and
+2k + 1 pass through ``u_partitionk``. The top segments hold 396 flip-flops
+each, 389 in chain 7, and each partition chain about 960 (run R12). Every
+flip-flop of the block is on a chain except the two falling-edge TAP
+output registers of ``tdo`` and ``tdo_enable``.
+
+Shift is run with ``test_mode`` = 1, ``scan_en`` = 1 and ``clk_smp`` and
+``hclk`` held low, at up to 20 MHz on ``tck``, with inputs driven on the
+falling edge and outputs strobed before the rising edge. Capture is run
+with ``scan_en`` = 0 and one ``tck`` pulse. The resets are held inactive
+during shift and capture, or driven as timed inputs.
+
+6 Memory BIST
+=============
+
+All 20 macros are tested through the TAP with the ``MBIST`` instruction
+(interface, section 7). The procedure is: load ``MBIST``, update the data
+register with ``ENABLE`` = 1, then with ``ENABLE`` = 1 and ``START`` = 1,
+and read the register until ``DONE`` = 1. Bits 7:4 give the capture RAMs
+and bits 23:8 the banks. A march takes 10,240 ``clk_smp`` cycles on the
+banks and 2,560 on the capture RAMs. On the final netlists of runs R11 and
+R12, the time from the ``MBIST`` instruction to ``DONE`` read through the
+TAP was 108.9 us, and a stuck bit planted in one bank and one capture RAM
+set exactly those two flags (``make bist-final``, ``make bist-final-fault``).
+
+7 Power
+=======
+
+Each rail enters at five TopMetal2 taps of 160 x 30 um on the die edge:
+three on the north edge at about 1/6, 1/2 and 5/6 of the width, and two on
+the south edge west of the keep-out. The chip's core ring must reach each
+tap on TopMetal2. The south-east corner of 960 x 1,111.32 um is kept free
+of cells and of every layer below TopMetal2 for the process monitor.
+
+The static IR-drop limit of 2% per rail at 1.25 times the power of the
+power virus is shared as 0.5% for a partition and 1.5% for the top
+(specification, section 8.4). The flat analysis of both levels is given in
+section 8, with a map of each rail in ``runs/images``.
+
+8 Figures
+=========
+
+The figures of the delivered databases are given in the run records of
+``runs/`` and in the README, each with its run.
+
+9 Known limitations
+===================
+
+The block is not signed off. Every open item stands in ``signoff/pending``
+with its figure, and the README lists them. In addition:
+
+* The partition abstract is used four times, two instances mirrored about
+  the x axis. Its timing model has no RAM pins, so the banks are held in
+  BIST mode only in the partition's own ``mbist`` mode and in flat timing.
+* The kit's maximum and minimum extraction rule sets give 84 to 143% more
+  capacitance than the nominal set, so the slow and fast SPEF views do not
+  reproduce the sign-off timing, which uses its own extraction.
+* The flow databases carry the platform's Metal1 and via resistances,
+  which are lower than the technology LEF's for vias and higher for
+  Metal1. The flat IR figure rests on them.
+* The power virus draws at full segment rate, but capture writes at about
+  half its full rate, and counter carries are short (1.98 bits an
+  increment). The sign-off power figures average the whole virus run.

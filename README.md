@@ -19,19 +19,18 @@ middle that holds the bank pipelines, the queue and the drain.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and each has
-had a whole sign-off run. The partition (run R9) gives `SIGNOFF OPEN`: 27
-checks pass, and one net over its load and slew limits stays open. The top
-(run R11) gives `SIGNOFF FAIL`: 20 checks pass, seven are open (setup on the
-`readout_ready` paths, five Metal5 shorts that its ECO stage left, the supply
-taps in the kit's DRC deck, one slew net, the partitions' scan inputs in the
-equivalence check, and the partition's open run), and three failed outside
-the list. Two of those three (`structure`, `crossings`) are mended in the
-configuration and pass in a run of their own, and `rtl` is now listed. The
-top's ECO stage stops on the shorts, so its final stage was run on the
-database that the ECO saved (`TOP_FINAL_INPUT`). Flat timing across both
-levels fails, and flat IR passes. Every open item stands in `signoff/pending`
-with its figure.
+The design is **not signed off**. The partition now has its outline from
+the routed area, 2,200 x 1,111.32 um at 53.0% (run R12), and its whole
+sign-off run gives `SIGNOFF FAIL` only on `record` (the recorded figures
+were those of the old outline) with `electrical` open on two bank pins
+and one register output. Run R13, which bars the smallest buffer from
+repair, stopped in its ECO on one scan branch over bank 3. The top was
+rebuilt on the new outline (run R14) with the scan segments after the
+partitions, new supply taps, the capture RAM pin buffers, test-mode hold
+repair and `tdo_enable`; its routing and ECO routing are clean, but the
+ECO stopped at the supply join of the pin buffers, so the top's sign-off
+figures below are still those of run R11. Every open item stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen as of run R5. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit, and coverage runs in
@@ -49,14 +48,14 @@ The targets below show the latest measured figure and the run that gave it.
 | Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 95%                    | R9 |
 | Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R7 |
 | Gate-level runs, partition               | every run, 4 starts       | 24 of 24 (synthesized and final) | R9 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.230 ns, extracted             | R9 |
-| Partition hold, fast corner              | 0, every mode             | +0.022 ns, extracted             | R9 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.173 ns, extracted             | R12 |
+| Partition hold, fast corner              | 0, every mode             | +0.045 ns, extracted             | R12 |
 | Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R9 |
 | Partition IR at virus power              | at most 0.4%              | 0.016% (0.20 mV)                 | R9 |
-| Partition slew and load                  | Liberty limits            | one net over, 507 fF against 300 fF, 7 pins at up to 3.36 ns against 2.51 ns | R9 |
+| Partition slew and load                  | Liberty limits            | two bank pins at 0.737 ns against 0.595 ns, one output at 305 fF against 300 fF | R12 |
 | Clock pin slew (typical), partition      | at most 150 ps            | 123.5 ps                         | R9 |
 | Partition port-register skew             | within 0.5 ns of the mean | 0.279 ns                         | R9 |
-| Partition utilization                    | 53% in about 2:1          | 55.5% in 2160 x 1081.08 um       | R9 |
+| Partition utilization                    | 53% in about 2:1          | 53.0% in 2200 x 1111.32 um       | R12 |
 | Top setup, slow corner                   | WNS 0 after sign-off      | -0.807 ns on 137 endpoints from `readout_ready`, extracted | R11 |
 | Top hold, every corner                   | 0 after sign-off          | -0.053 ns (func, fast), -0.194 ns (shift, slow), extracted | R11 |
 | Top routing                              | no overflow, clean        | 0 overflow; 5 shorts on Metal5 over a capture RAM after the ECO | R11 |
@@ -117,9 +116,12 @@ Other targets:
 | Target                 | Result |
 |------------------------|--------|
 | `make signoff`         | both levels rebuilt to GDS, both whole sign-off runs, flat timing, flat IR, final targets, scan shift of the final netlists, the four-state simulation and the hand-off views; it runs every step and fails at the end if one failed |
-| `make handoff`         | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff`         | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of both levels in `build/handoff`, checked against the sign-off runs, with the flat IR maps |
+| `make virus-activity`  | VCD of the virus window from the RTL bench and its summary (`tests/handoff/virus_summary.txt`) |
+| `make bist-final`      | memory BIST of all 20 macros through the TAP on the final netlists (`bist-final-fault` with two planted faults) |
+| `make mutant-proof`    | k-induction proof that partition mutant 6 equals the design at the splitter's outputs |
 | `make partition-final` | partition stages to GDS: synthesis, floorplan, scan, grid, placement, clock tree, routing, repair on extracted parasitics, final views and stream-out |
-| `make top-final`       | top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's): clock tree, routing, repair on extracted parasitics (`top-eco`), final views and stream-out; `TOP_FINAL_INPUT` names another database for the final stage |
+| `make top-final`       | top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, repair on extracted parasitics in every mode (`top-eco`), final views and stream-out |
 | `make place`           | both levels placed, flat IR estimate, early sign-off of both placed databases |
 | `make flat-timing`     | flat timing across both levels in sta, every mode at both corners, from the whole sign-off runs |
 | `make flat-ir`         | flat static IR of the die at 1.25 times virus power, on a database merged from both levels |
