@@ -44,7 +44,7 @@ partition-floorplan: partition-synth
 	  bash -c '$(OPENROAD) $(PARTITION_FLOW)/floorplan.tcl 2>&1 | tee $(PARTITION_BUILD)/floorplan.log'
 
 partition-scan: partition-floorplan
-	$(STAGE) $(PARTITION_BUILD)/scan.odb $(PARTITION_BUILD)/floorplan.odb $(PARTITION_FLOW)/scan.tcl -- \
+	$(STAGE) $(PARTITION_BUILD)/scan.odb $(PARTITION_BUILD)/floorplan.odb $(PARTITION_FLOW)/scan.tcl $(PARTITION_FLOW)/chains.tcl -- \
 	  bash -c '$(OPENROAD) $(PARTITION_FLOW)/scan.tcl 2>&1 | tee $(PARTITION_BUILD)/scan.log'
 
 partition-pdn: partition-scan
@@ -52,7 +52,8 @@ partition-pdn: partition-scan
 	  bash -c '$(OPENROAD) $(PARTITION_FLOW)/pdn.tcl 2>&1 | tee $(PARTITION_BUILD)/pdn.log'
 
 partition-place: partition-pdn
-	$(STAGE) $(PARTITION_BUILD)/placed.odb $(PARTITION_BUILD)/pdn.odb $(PARTITION_FLOW)/place.tcl -- \
+	$(STAGE) $(PARTITION_BUILD)/placed.odb $(PARTITION_BUILD)/pdn.odb $(PARTITION_FLOW)/place.tcl $(PARTITION_FLOW)/chains.tcl \
+	  $(PARTITION_FLOW)/session.tcl $(PARTITION_FLOW)/func.sdc -- \
 	  bash -c '$(OPENROAD) $(PARTITION_FLOW)/place.tcl 2>&1 | tee $(PARTITION_BUILD)/place.log'
 	$(STAGE) $(PARTITION_BUILD)/reports/placed.png $(PARTITION_BUILD)/placed.odb $(PARTITION_FLOW)/layout_image.py -- \
 	  env DEF_FILE=$(PARTITION_BUILD)/placed.def IMAGE_FILE=$(PARTITION_BUILD)/reports/placed.png \

@@ -14,6 +14,12 @@ repair_tie_fanout $cell_library/sg13g2_tielo/L_LO
 # Global placement
 # --------------------------------------------------------------
 global_placement -density 0.65 -routability_driven -timing_driven
+
+# Each chain is ordered again from the placed flops, before any repair
+# buffers its nets (chains.tcl).
+source [file join [file dirname [info script]] chains.tcl]
+order_chains [ord::get_db_block] $report_dir/scan_order.txt
+global_connect
 estimate_parasitics -placement
 
 # --------------------------------------------------------------

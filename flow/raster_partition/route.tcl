@@ -12,6 +12,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # saw 0.74 ns of slew against their 0.60 ns limit.
 set_dont_use sg13g2_buf_1
 
+# The tree's non-default rules come off its nets: with them the global
+# router stopped in the repair rounds with a heap underflow on a gated
+# leaf net (GRT-0183, run R15).
+set ndr_count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_count
+  }
+}
+puts "route: non-default rules taken off $ndr_count nets"
+
 # --------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------

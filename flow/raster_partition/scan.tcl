@@ -39,30 +39,10 @@ execute_dft_plan
 # --------------------------------------------------------------
 # Chain ends
 # --------------------------------------------------------------
-# A chain must not end on the first stage of a synchronizer, whose
-# data comes from a port or a tie and whose output feeds only the next
-# stage. Such a cell trades places with the one before it.
-proc first_stage {inst} {
-  set data [$inst findITerm D]
-  set out  [$inst findITerm Q]
-  if {$data eq "NULL" || $out eq "NULL" || [$data getNet] eq "NULL"} {
-    return 0
-  }
-  set source_net [$data getNet]
-  set from_outside [expr {[llength [$source_net getBTerms]] > 0}]
-  foreach iterm [$source_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
-      set from_outside 1
-    }
-  }
-  set loads {}
-  foreach iterm [[$out getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-      lappend loads [[$iterm getMTerm] getName]
-    }
-  }
-  return [expr {$from_outside && $loads eq "D"}]
-}
+# A chain must not end on the first stage of a synchronizer
+# (first_stage in chains.tcl). Such a cell trades places with the one
+# before it.
+source [file join [file dirname [info script]] chains.tcl]
 
 foreach port [get_ports scan_out*] {
   set bterm [$block findBTerm [get_full_name $port]]
