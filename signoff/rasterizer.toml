@@ -127,6 +127,16 @@ from = ["u_partition*.scan_out"]
 modes = ["func", "mbist"]
 reason = "scan path, active only in shift mode with every register on tck"
 
+# The last top flop of each chain segment drives its scan_out port. In
+# func and mbist the port is timed against tck with a false path, and
+# the tester reads it only in shift mode.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "scan output, read by the tester only in shift mode with every register on tck"
+
 # In scan capture test_mode bypasses the reset synchronizers, and the
 # tester holds every reset inactive.
 [[crossing]]

@@ -15,7 +15,7 @@ if {[info exists ::env(ECO_INPUT)]} {
 set eco_name [file rootname [file tail $eco_output]]
 open_stage $eco_input
 tighten_readout
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set displacement {1000 1000}
@@ -32,8 +32,9 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # Extracted timing
 # --------------------------------------------------------------
 # The parasitics come from a session of their own, because extraction
-# drops the router's patches from the database it runs on.
-read_spef $eco_spef
+# drops the router's patches from the database it runs on. Each corner
+# reads its own scaled copy (session.tcl).
+read_corner_spefs $eco_spef
 
 proc slack_summary {label} {
   set line $label
@@ -158,16 +159,21 @@ puts "port register balance: $port_moves moves"
 # with their clk_smp pins. The earliest pin is delayed a step a round
 # until all four lie within 0.08 ns at the slow corner. The first step
 # is a sg13g2_buf_16 beside the pin, because a small buffer on the
-# heavy clock pin added over 0.5 ns, and later steps put delay cells
-# ahead of that buffer.
+# heavy clock pin added over 0.5 ns. Later steps put a delay cell or a
+# buffer ahead of that buffer, the largest whose delay, measured the
+# last time it was used, does not overshoot the latest pin. Run R14
+# used a delay cell for every step, which added about 0.3 ns, more than
+# the gap, and the spread swung between 0.10 and 0.30 ns for twelve
+# rounds.
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition} {
     lappend partition_clock_pins [$inst getName]/clk_smp
   }
 }
+set step_delay {sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_4 0.10 sg13g2_buf_2 0.07}
 set partition_moves 0
-foreach round {1 2 3 4 5 6 7 8 9 10 11 12} {
+foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} {
   set arrivals {}
   foreach name $partition_clock_pins {
     dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
@@ -178,18 +184,34 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12} {
   set spread [expr {$latest_time - $earliest_time}]
   puts [format "partition clock round %d: spread %.3f ns, earliest %s" $round $spread $earliest]
   if {$spread <= 0.08} break
-  incr partition_moves
   set leaf [[$block findITerm $earliest] getNet]
   set driver [[$leaf getFirstOutput] getInst]
   lassign [$driver getLocation] leaf_x leaf_y
   set location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]]
   if {![string match partition_clock_* [$driver getName]]} {
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $earliest] -location $location \
-      -buffer_name partition_clock_buffer_$partition_moves -net_name partition_clock_net_$partition_moves
+    set cell sg13g2_buf_16
+    set load_pins [get_pins $earliest]
   } else {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin [$driver getName]/A] \
-      -location $location \
-      -buffer_name partition_clock_delay_$partition_moves -net_name partition_clock_net_$partition_moves
+    set cell ""
+    foreach {candidate delay} $step_delay {
+      if {$delay <= $spread - 0.02} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
+      puts "partition clock round $round: no step fits a gap of [format %.3f $spread] ns"
+      break
+    }
+    set load_pins [sta::find_pin [$driver getName]/A]
+  }
+  incr partition_moves
+  insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+    -buffer_name partition_clock_step_$partition_moves -net_name partition_clock_net_$partition_moves
+  set added [expr {[get_property [get_pins $earliest] arrival_max_rise] - $earliest_time}]
+  puts [format "partition clock round %d: %s at %s added %.3f ns" $round $cell $earliest $added]
+  if {[dict exists $step_delay $cell]} {
+    dict set step_delay $cell $added
   }
 }
 puts "partition clock balance: $partition_moves cells"
@@ -197,9 +219,9 @@ puts "partition clock balance: $partition_moves cells"
 # --------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------
-# Sign-off extracts the fast corner with less wire RC than this
-# nominal extraction, so the hold margin is wider than at global
-# route.
+# The corners' parasitics are scaled as sign-off's are, and the
+# rerouted nets of the ECO still move a little, so both repairs keep a
+# margin.
 set hold_margin_ns  0.06
 set setup_margin_ns 0.03
 # A register clock pin over 170 ps at the slow corner, about 134 ps
@@ -226,13 +248,10 @@ foreach pin $slow_clock_pins {
 }
 # New nets have no parasitics here, and a buffer sized for a bare
 # pin load then drives the routed wire (a sg13g2_buf_1 took 1.1 ns on
-# 0.24 pF). The smallest buffer is barred from the slew and
-# capacitance repair, and setup is repaired by sizing and pin swaps
-# alone.
+# 0.24 pF). The smallest buffer is barred, as in every stage since
+# placement, and setup is repaired by sizing and pin swaps alone.
 unset_case_analysis [get_ports {test_mode scan_en}]
-set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
 mend_hold eco_hold_func 0.0
@@ -248,7 +267,7 @@ proc load_mode {mode} {
   set ::clock_arrival::referenced {}
   read_sdc $top_dir/$mode.sdc
   source $platform_dir/setRC.tcl
-  read_spef $eco_spef
+  read_corner_spefs $eco_spef
 }
 foreach mode {shift capture mbist} {
   load_mode $mode

@@ -29,14 +29,12 @@ write_verilog -remove_cells $fill_masters $final_dir/final.v
 # --------------------------------------------------------------
 # Extracted timing
 # --------------------------------------------------------------
-# The kit has one extraction model, and its SPEF is read for each
-# corner, as sign-off does.
+# The kit has one extraction model. Each corner reads a copy scaled
+# as sign-off scales it (session.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $final_dir/final.spef
-}
+write_corner_spefs $final_dir/final.spef
+read_corner_spefs $final_dir/final.spef
 
 set summary $report_dir/final_summary.txt
 set summary_file [open $summary w]

@@ -8,6 +8,11 @@ tighten_readout
 
 set_routing_layers -signal Metal2-TopMetal1
 
+# The smallest buffer is barred from every repair. On the worst setup
+# path of run T15 eight sg13g2_buf_1 fan-out buffers each took 0.3 to
+# 0.6 ns on 30 to 80 fF.
+set_dont_use sg13g2_buf_1
+
 # Scan enable and test mode are left free while repairing, so that
 # their nets are buffered and the shift paths repaired as well
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -130,7 +135,12 @@ repair_tie_fanout $cell_library/sg13g2_tielo/L_LO
 # --------------------------------------------------------------
 # Repair at the slow corner
 # --------------------------------------------------------------
+# buffer_ports passes inputs under case analysis by, and the scan
+# inputs are held at 0 in the functional mode: run T15 left them
+# driving the partitions' scan pins with no buffer.
+unset_case_analysis [get_ports {scan_in[*]}]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $displacement

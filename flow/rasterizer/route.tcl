@@ -12,7 +12,7 @@ open_stage $route_input
 tighten_readout
 set block [ord::get_db_block]
 set tech  [$block getTech]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # The east end of C is full, so legalisation may move cells up to
 # 1000 um each way, as in placement and the tree stage.

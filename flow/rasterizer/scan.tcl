@@ -114,6 +114,11 @@ dict for {index partition_pin} $partition_outputs {
     $iterm connect $partition_net
   }
   $port disconnect
+  # The partition's net keeps the port's name once the port leaves it,
+  # and the netlist writer then gives the port two drivers (run T15).
+  if {[$partition_net getName] eq [$port getName]} {
+    $partition_net rename "partition_scan_out_$index"
+  }
   odb::dbBTerm_destroy $head
   odb::dbBTerm_destroy $tail
   $port connect $tail_net

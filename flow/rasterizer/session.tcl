@@ -131,3 +131,31 @@ proc connect_supplies {} {
   }
   puts "supply pins joined outside global_connect: $joined"
 }
+
+# --------------------------------------------------------------
+# Parasitics of each corner
+# --------------------------------------------------------------
+# The kit has one extraction model, at nominal RC. Sign-off times the
+# slow corner with its capacitance times 1.12 and the fast one times
+# 0.88, so the flow does the same. On nominal RC the ECO of run T15
+# read +0.06 ns at the slow corner where sign-off read -0.50 ns, on a
+# path of twenty stages. adjust_rc scales the extracted values, not the
+# last scaled ones.
+array set corner_cap_factor {slow 1.12 fast 0.88}
+proc corner_spef {spef corner} {
+  return "[file rootname $spef]_$corner.spef"
+}
+proc write_corner_spefs {spef} {
+  global corner_cap_factor
+  write_spef $spef
+  foreach corner {slow fast} {
+    adjust_rc -cc_factor $corner_cap_factor($corner) -gndc_factor $corner_cap_factor($corner)
+    write_spef [corner_spef $spef $corner]
+  }
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+}
+proc read_corner_spefs {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [corner_spef $spef $corner]
+  }
+}

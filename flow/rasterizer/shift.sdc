@@ -61,8 +61,11 @@ set_output_delay {*}$tck_arrival -min 0.0  [get_ports {tdo tdo_enable}]
 # any other input, on the falling edge of tck, so recovery and removal are timed at every register
 # against tck.
 set reset_inputs [get_ports {rst_smp_n hresetn trst_n}]
-set_input_delay {*}$tck_arrival -max 25.0 $reset_inputs
-set_input_delay {*}$tck_arrival -min 0.0  $reset_inputs
+# The delays count from the falling edge itself, so that a register
+# clocked on the falling edge (the TAP's tdo stages) is timed to the
+# next falling edge, as the tester drives it, and not to the same one.
+set_input_delay {*}$tck_arrival -clock_fall -max 0.0 $reset_inputs
+set_input_delay {*}$tck_arrival -clock_fall -min 0.0 $reset_inputs
 
 # --------------------------------------------------------------
 # Derates
