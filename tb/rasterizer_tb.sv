@@ -1215,6 +1215,10 @@ module rasterizer_tb;
       begin @(negedge hclk); hresetn = 1'b1; repeat (3) @(negedge hclk); hresetn = 1'b0; end
       begin @(negedge tck); trst_n = 1'b1; repeat (3) @(negedge tck); trst_n = 1'b0; end
     join
+    // From here every register has been reset, and the macro models judge the BIST
+    // enable timing.
+    bank_checks_armed    = 1'b1;
+    capture_checks_armed = 1'b1;
     repeat (8) @(negedge clk_smp);
     repeat (4) @(negedge hclk);
     repeat (3) @(negedge tck);

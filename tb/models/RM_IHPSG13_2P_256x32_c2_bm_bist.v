@@ -9,6 +9,11 @@
 `define CAPTURE_RAM_MONITOR
 int unsigned capture_reads[4]  = '{default: 0};
 int unsigned capture_writes[4] = '{default: 0};
+
+// The BIST enable timing checks start once the bench has taken every reset through its
+// power-on pulse. Before that the registers hold their start states, random in gate-level
+// runs.
+bit          capture_checks_armed = 1'b0;
 `endif
 
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
@@ -227,7 +232,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   task check_access_window;
     begin
-      if ($realtime - last_change_time <= 1.5 * period_ns)
+      if (capture_checks_armed && $realtime - last_change_time <= 1.5 * period_ns)
         $error("%m: access %0.1f ns after a BIST enable change", $realtime - last_change_time);
       last_access_time = $realtime;
     end
@@ -235,7 +240,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   always @(A_BIST_EN or B_BIST_EN) begin
     if ($realtime > 0.0) begin
-      if ($realtime - last_access_time <= 0.5 * period_ns)
+      if (capture_checks_armed && $realtime - last_access_time <= 0.5 * period_ns)
         $error("%m: BIST enable changed %0.1f ns after an access", $realtime - last_access_time);
       last_change_time = $realtime;
     end
