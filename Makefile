@@ -96,11 +96,14 @@ signoff:
 
 signoff-build: partition-final partition-views top-final
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 signoff-partition: partition-final
-	signoff run signoff/raster_partition.toml --out $(SIGNOFF_OUT)/raster_partition
+	signoff run signoff/raster_partition.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/raster_partition
 
 signoff-top: top-final signoff-partition
-	signoff run signoff/rasterizer.toml -D views=$(PARTITION_VIEWS) --out $(SIGNOFF_OUT)/rasterizer
+	signoff run signoff/rasterizer.toml -D views=$(PARTITION_VIEWS) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rasterizer
 
 # --------------------------------------------------------------
 # Hand-off views

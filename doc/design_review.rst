@@ -6,12 +6,10 @@
 Carnedd-RAW rasterizer: design review
 =======================================
 
-The plan of the rasterizer was reviewed before design work began. The
-reviewers had no part in the plan and were given only the requirements and
-the plan. They worked concrete cases through it, recomputed its budgets and
-reported only faults that they could show, each with its failing case. The
-plan was then fixed. A second reading of the fixed plan found five more
-cases, S1 to S5, and each is fixed in this design. Section numbers refer to
+This table takes the findings of "Design review of the architecture
+plan", each with its failing case and the fix that the plan took, and adds
+five cases, S1 to S5, found in a later reading of the fixed plan for this
+design. Each is fixed in this design. Section numbers refer to
 "Carnedd-RAW rasterizer: specification" and, where marked, to
 "Carnedd-RAW rasterizer: interface".
 
