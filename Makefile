@@ -82,27 +82,35 @@ place: partition-check top-place top-ir early-partition early-rasterizer-placed
 # Sign-off of both levels
 # --------------------------------------------------------------
 # Every level is rebuilt to GDS, the partition first, since the top
-# reads its routed views. The whole sign-off runs and the project's own
-# checks all run even when one of them fails, and the target fails at
-# the end if any did.
-SIGNOFF_STEPS = signoff-partition signoff-top flat-timing flat-ir final-targets \
+# reads its routed views.
+SIGNOFF_STEPS = signoff-top flat-timing flat-ir final-targets \
                 scan-sim-final-partition scan-sim-final-top xcheck handoff
 
 .PHONY: signoff signoff-build signoff-partition signoff-top
 
+# The partition's sign-off runs beside the top's flow, which reads only
+# its views. Every later step runs even when one fails, and the target
+# fails at the end if any did.
 signoff:
-	$(MAKE) --no-print-directory VIEWS_FROM=final signoff-build
-	$(MAKE) --no-print-directory -k VIEWS_FROM=final $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory VIEWS_FROM=final partition-final partition-views
+	status=0; \
+	$(MAKE) --no-print-directory -j2 -k VIEWS_FROM=final signoff-partition signoff-build || status=1; \
+	$(MAKE) --no-print-directory -k VIEWS_FROM=final $(SIGNOFF_STEPS) || status=1; \
+	exit $$status
 
 signoff-build: partition-final partition-views top-final
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
+PARTITION_REPORT = $(SIGNOFF_OUT)/raster_partition/report.json
 
 signoff-partition: partition-final
 	signoff run signoff/raster_partition.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/raster_partition
 
-signoff-top: top-final signoff-partition
+# The top's levels check reads the partition's report, which a
+# sign-off run of the partition writes first
+signoff-top: top-final
+	@test -f $(PARTITION_REPORT) || $(MAKE) --no-print-directory signoff-partition
 	signoff run signoff/rasterizer.toml -D views=$(PARTITION_VIEWS) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rasterizer
 
 # --------------------------------------------------------------

@@ -36,15 +36,19 @@ proc first_stage {inst} {
   return [expr {$from_outside && $loads eq "D"}]
 }
 
-# Flops of the chain that ends on the scan_out port bterm, scan_in first.
+# Flops of the chain that ends on the scan_out port bterm, its head
+# first. The head is the scan_in port, or at a top level the output pin
+# of a hardened block whose chain this one continues. Returns the head,
+# the flops and the buffers walked through.
 proc chain_members {bterm} {
   set members {}
+  set buffers {}
   set net [$bterm getNet]
   while {1} {
-    if {[llength [$net getBTerms]] > 0 && [llength $members] > 0} {
+    if {[llength $members] > 0} {
       foreach port [$net getBTerms] {
         if {[$port getIoType] eq "INPUT"} {
-          return [list $port [lreverse $members]]
+          return [list $port [lreverse $members] $buffers]
         }
       }
     }
@@ -53,9 +57,13 @@ proc chain_members {bterm} {
       error "chains.tcl: net [$net getName] of a chain has no driver"
     }
     set inst [$driver getInst]
+    if {[llength $members] > 0 && [[$inst getMaster] isBlock]} {
+      return [list $driver [lreverse $members] $buffers]
+    }
     # Timing-driven placement keeps the buffers of its repair, so a
     # hop may pass buffers, which are walked through.
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
       set net [[$inst findITerm A] getNet]
       continue
     }
@@ -71,6 +79,15 @@ proc chain_members {bterm} {
   }
 }
 
+# Location of a chain head (port or block pin) or of a flop
+proc head_point {object} {
+  if {[string match *_p_odb__dbITerm $object]} {
+    lassign [$object getAvgXY] found x y
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  return [box_center [$object getBBox]]
+}
+
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
                [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
@@ -82,7 +99,7 @@ proc hop {a b} {
 
 # Hop lengths of a chain in its present order, ports included
 proc chain_hops {in_port members out_port} {
-  set points [list [box_center [$in_port getBBox]]]
+  set points [list [head_point $in_port]]
   foreach inst $members { lappend points [box_center [$inst getBBox]] }
   lappend points [box_center [$out_port getBBox]]
   set hops {}
@@ -103,12 +120,13 @@ proc hop_summary {hops} {
   return [format "total %.0f um, longest %.0f um, %d hops over 200 um" $total [lindex $sorted 0] $long]
 }
 
-proc order_chains {block report} {
+# end_check names the test of a flop that may not end a chain
+proc order_chains {block report {end_check first_stage}} {
   set out [open $report w]
   puts $out "Scan chain order by placed location (chains.tcl)"
   foreach port [lsort [get_ports scan_out*]] {
     set out_port [$block findBTerm [get_full_name $port]]
-    lassign [chain_members $out_port] in_port members
+    lassign [chain_members $out_port] in_port members walked
     set in_net [$in_port getNet]
     set before [chain_hops $in_port $members $out_port]
 
@@ -119,7 +137,7 @@ proc order_chains {block report} {
       dict set points $inst [box_center [$inst getBBox]]
       lappend rest $inst
     }
-    set here [box_center [$in_port getBBox]]
+    set here [head_point $in_port]
     set order {}
     while {[llength $rest] > 0} {
       set best_index 0
@@ -142,7 +160,7 @@ proc order_chains {block report} {
     # 2-opt with the scan_in port held and the last flop free. The
     # hop from the last flop to the scan_out port gets a buffer of its
     # own below, so it is left out of the length.
-    set path [list [box_center [$in_port getBBox]]]
+    set path [list [head_point $in_port]]
     foreach inst $order { lappend path [dict get $points $inst] }
     set n [llength $path]
     for {set pass 0} {$pass < 50} {incr pass} {
@@ -181,7 +199,7 @@ proc order_chains {block report} {
     while {$last >= 0} {
       set inst [lindex $order $last]
       set q_net [[$inst findITerm Q] getNet]
-      if {![first_stage $inst] && ($q_net eq "NULL" || [llength [$q_net getBTerms]] == 0 \
+      if {![$end_check $inst] && ($q_net eq "NULL" || [llength [$q_net getBTerms]] == 0 \
                                    || $q_net eq [$out_port getNet])} break
       incr last -1
     }
@@ -246,22 +264,27 @@ proc order_chains {block report} {
     [$end_buffer findITerm X] connect $end_net
     $out_port connect $end_net
 
-    # Buffers that drove scan inputs alone now drive nothing
+    # Buffers of the old hops that drove scan inputs alone now drive
+    # nothing
     set removed 1
     while {$removed} {
       set removed 0
-      foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set kept {}
+      foreach inst $walked {
         set x_net [[$inst findITerm X] getNet]
-        if {$x_net ne "NULL" && ([llength [$x_net getITerms]] > 1 || [llength [$x_net getBTerms]] > 0)} continue
+        if {$x_net ne "NULL" && ([llength [$x_net getITerms]] > 1 || [llength [$x_net getBTerms]] > 0)} {
+          lappend kept $inst
+          continue
+        }
         puts $out "  removed [$inst getName], which drove no load"
         odb::dbInst_destroy $inst
         if {$x_net ne "NULL"} { odb::dbNet_destroy $x_net }
         set removed 1
       }
+      set walked $kept
     }
 
-    lassign [chain_members $out_port] check_in check_members
+    lassign [chain_members $out_port] check_in check_members check_walked
     if {$check_in ne $in_port || [llength $check_members] != [llength $members]} {
       error "chains.tcl: chain of [$out_port getName] lost flops when stitched again"
     }

@@ -222,8 +222,10 @@ puts "partition clock balance: $partition_moves cells"
 # The corners' parasitics are scaled as sign-off's are, and the
 # rerouted nets of the ECO still move a little, so both repairs keep a
 # margin.
-set hold_margin_ns  0.06
-set setup_margin_ns 0.03
+# Run R17 lost 0.056 ns of setup and 0.037 ns of hold from the
+# repair to the routed result.
+set hold_margin_ns  0.08
+set setup_margin_ns 0.10
 # A register clock pin over 170 ps at the slow corner, about 134 ps
 # at the typical one against the limit of 150 ps, gets a buffer of its
 # own beside it.
@@ -251,7 +253,7 @@ foreach pin $slow_clock_pins {
 # 0.24 pF). The smallest buffer is barred, as in every stage since
 # placement, and setup is repaired by sizing and pin swaps alone.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
 mend_hold eco_hold_func 0.0

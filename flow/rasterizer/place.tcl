@@ -9,7 +9,7 @@ tighten_readout
 set_routing_layers -signal Metal2-TopMetal1
 
 # The smallest buffer is barred from every repair. On the worst setup
-# path of run T15 eight sg13g2_buf_1 fan-out buffers each took 0.3 to
+# path of run R16 eight sg13g2_buf_1 fan-out buffers each took 0.3 to
 # 0.6 ns on 30 to 80 fF.
 set_dont_use sg13g2_buf_1
 
@@ -46,6 +46,19 @@ set displacement {1000 1000}
 # free to pull the dispatch and merge registers along C towards the
 # partition ports they serve.
 global_placement -density 0.6 -routability_driven
+
+# Each chain segment is ordered again from the placed flops, from the
+# partition output at its head (chains.tcl). The stitcher's order comes
+# from a placement for wirelength alone, and in run R16 it left scan
+# branches of 500 to 700 um on functional nets (a register output at
+# 335 fF against 300 fF). A synchronizer's first stage may not end a
+# segment, as in scan.tcl.
+source $repo_root/flow/raster_partition/chains.tcl
+proc synchronizer_first_stage {inst} {
+  return [string match "*stage1*" [$inst getName]]
+}
+order_chains $block $report_dir/scan_order.txt synchronizer_first_stage
+global_connect
 
 # --------------------------------------------------------------
 # Capture RAM pins
@@ -136,7 +149,7 @@ repair_tie_fanout $cell_library/sg13g2_tielo/L_LO
 # Repair at the slow corner
 # --------------------------------------------------------------
 # buffer_ports passes inputs under case analysis by, and the scan
-# inputs are held at 0 in the functional mode: run T15 left them
+# inputs are held at 0 in the functional mode: run R16 left them
 # driving the partitions' scan pins with no buffer.
 unset_case_analysis [get_ports {scan_in[*]}]
 buffer_ports -inputs -outputs

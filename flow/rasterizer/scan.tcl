@@ -115,7 +115,7 @@ dict for {index partition_pin} $partition_outputs {
   }
   $port disconnect
   # The partition's net keeps the port's name once the port leaves it,
-  # and the netlist writer then gives the port two drivers (run T15).
+  # and the netlist writer then gives the port two drivers (run R16).
   if {[$partition_net getName] eq [$port getName]} {
     $partition_net rename "partition_scan_out_$index"
   }

@@ -137,7 +137,7 @@ proc connect_supplies {} {
 # --------------------------------------------------------------
 # The kit has one extraction model, at nominal RC. Sign-off times the
 # slow corner with its capacitance times 1.12 and the fast one times
-# 0.88, so the flow does the same. On nominal RC the ECO of run T15
+# 0.88, so the flow does the same. On nominal RC the ECO of run R16
 # read +0.06 ns at the slow corner where sign-off read -0.50 ns, on a
 # path of twenty stages. adjust_rc scales the extracted values, not the
 # last scaled ones.
