@@ -143,8 +143,37 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - 0
      - -
+   * - R15
+     - raster_partition
+     - whole sign-off run, chains reordered
+     - +0.243
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 230,102
+   * - R16
+     - rasterizer
+     - ECO and whole sign-off run on R12 views
+     - -0.499
+     - -16.36
+     - -0.033
+     - 0
+     - --
+     - --
+   * - R17
+     - rasterizer
+     - ECO on scaled parasitics, final stage
+     - -0.024
+     - -0.024
+     - +0.024
+     - 0
+     - --
+     - --
 
-R5, R9, R11 and R12 figures come from the sign-off command's own extraction,
+R5, R9, R11, R12, R15 and R16 figures come from the sign-off command's own extraction,
+R17's from the flow's final stage on parasitics scaled as sign-off's (R16's hold
+figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
 ``runs/signoff.csv`` holds the main figures of R9 and R11 as ``signoff run --record``
@@ -160,6 +189,10 @@ Records:
   branch over bank 3.
 * ``r14-top-new-outline.rst``: the top on the new outline, stopped after
   its ECO's routing.
+* ``r15-partition-scan-order.rst``: the partition with its scan chains
+  ordered again from the placed flops, and its whole sign-off run.
+* ``r16-top-eco-trials.rst``: two top ECO trials on the routed R14 top,
+  the first with a whole sign-off run, the second on scaled parasitics.
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the
