@@ -138,12 +138,13 @@ modes = ["func", "mbist"]
 reason = "scan output, read by the tester only in shift mode with every register on tck"
 
 # In scan capture test_mode bypasses the reset synchronizers, and the
-# tester holds every reset inactive.
+# tester drives rst_smp_n and hresetn as inputs timed against tck.
+# trst_n is held high in shift and capture.
 [[crossing]]
 scheme = "other"
-from = ["hresetn", "rst_smp_n", "trst_n"]
+from = ["hresetn", "rst_smp_n"]
 modes = ["capture"]
-reason = "resets held inactive by the tester during scan capture, synchronizers bypassed by test_mode"
+reason = "resets driven by the tester during scan capture as inputs timed against tck, synchronizers bypassed by test_mode"
 
 # --------------------------------------------------------------
 # Unused AHB-Lite signals

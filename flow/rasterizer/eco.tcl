@@ -285,6 +285,22 @@ tighten_readout
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 puts $summary [slack_summary "func again"]
 
+# The setup repair sizes cells up, which can shorten scan paths again:
+# in run R17 one shift path from the TAP's instruction register to a
+# scan input passed repair at +0.061 ns and ended at -0.035 ns. The
+# test modes' hold is repaired once more, with delay on scan and short
+# test paths only, and func is timed last for the summary.
+foreach mode {shift capture} {
+  load_mode $mode
+  repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 2
+  mend_hold eco_hold_${mode}_last 0.0
+  puts $summary [format "%-8s last hold repair:   slow hold %7.3f fast hold %7.3f" $mode \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+}
+load_mode func
+tighten_readout
+puts $summary [slack_summary "func last"]
+
 # Only new and resized cells move. Legalizing around unchanged
 # neighbours would move them too, and every net of a moved cell is
 # routed again (1,059 nets in run R11).

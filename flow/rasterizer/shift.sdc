@@ -60,12 +60,12 @@ set_output_delay {*}$tck_arrival -min 0.0  [get_ports {tdo tdo_enable}]
 # With test_mode set the reset ports act straight on the registers. The tester drives them like
 # any other input, on the falling edge of tck, so recovery and removal are timed at every register
 # against tck.
-set reset_inputs [get_ports {rst_smp_n hresetn trst_n}]
-# The delays count from the falling edge itself, so that a register
-# clocked on the falling edge (the TAP's tdo stages) is timed to the
-# next falling edge, as the tester drives it, and not to the same one.
-set_input_delay {*}$tck_arrival -clock_fall -max 0.0 $reset_inputs
-set_input_delay {*}$tck_arrival -clock_fall -min 0.0 $reset_inputs
+# trst_n is held high: the TAP takes no part in scan, and its
+# registers shift on the chains like any other.
+set reset_inputs [get_ports {rst_smp_n hresetn}]
+set_input_delay {*}$tck_arrival -max 25.0 $reset_inputs
+set_input_delay {*}$tck_arrival -min 0.0  $reset_inputs
+set_case_analysis 1 [get_ports trst_n]
 
 # --------------------------------------------------------------
 # Derates
