@@ -63,7 +63,7 @@ the block's own port registers.
    ``tms``, ``tdi``, ``scan_en``, ``scan_in``     ``tck``      25 ns
    ``scan_out``                                   ``tck``                       25 ns
    ``tdo``, ``tdo_enable`` (falling edge)         ``tck``                       12.5 ns
-   resets in shift and capture                    ``tck``      25 ns
+   ``rst_smp_n``, ``hresetn`` in shift, capture   ``tck``      25 ns
    ============================================== ============ ================ ================
 
 ``test_mode`` is static. ``tdo_enable`` is the output enable of the
@@ -87,8 +87,10 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer. The minimum lengths are 4 ``clk_smp`` cycles for
 ``rst_smp_n``, 4 ``hclk`` cycles for ``hresetn`` and 2 ``tck`` cycles for
 ``trst_n`` (interface, section 5). With ``test_mode`` = 1 the resets act
-directly, and the tester drives them on the falling edge of ``tck`` like
-any other input. The first accepted transfer after each release is given
+directly. In shift and capture the tester drives ``rst_smp_n`` and
+``hresetn`` on the falling edge of ``tck`` like any other input, and holds
+``trst_n`` high, since the TAP takes no part in scan and its registers
+shift on the chains. The first accepted transfer after each release is given
 in "Carnedd-RAW rasterizer: specification", section 5.3.
 
 5 Scan
@@ -104,8 +106,9 @@ output registers of ``tdo`` and ``tdo_enable``.
 Shift is run with ``test_mode`` = 1, ``scan_en`` = 1 and ``clk_smp`` and
 ``hclk`` held low, at up to 20 MHz on ``tck``, with inputs driven on the
 falling edge and outputs strobed before the rising edge. Capture is run
-with ``scan_en`` = 0 and one ``tck`` pulse. The resets are held inactive
-during shift and capture, or driven as timed inputs.
+with ``scan_en`` = 0 and one ``tck`` pulse. ``trst_n`` is held high in
+both; ``rst_smp_n`` and ``hresetn`` are held inactive or driven as timed
+inputs.
 
 6 Memory BIST
 =============

@@ -402,8 +402,8 @@ The design is timed in four modes, given in the following table.
    Mode        Clocks                                Case analysis
    =========== ===================================== ======================================================
    ``func``    ``clk_smp``, ``hclk``, ``tck``        ``test_mode`` = 0, ``scan_en`` = 0
-   ``shift``   ``tck`` on all scan flops             ``test_mode`` = 1, ``scan_en`` = 1
-   ``capture`` ``tck`` on all flops                  ``test_mode`` = 1, ``scan_en`` = 0
+   ``shift``   ``tck`` on all scan flops             ``test_mode`` = 1, ``scan_en`` = 1, ``trst_n`` = 1
+   ``capture`` ``tck`` on all flops                  ``test_mode`` = 1, ``scan_en`` = 0, ``trst_n`` = 1
    ``mbist``   ``clk_smp``, ``hclk``, ``tck``        ``test_mode`` = 0, ``scan_en`` = 0, macro BIST enables = 1
    =========== ===================================== ======================================================
 
@@ -414,7 +414,10 @@ and ``tck`` clock trees must be met. The partition has a single clock, so
 its ``capture`` timing equals ``func`` at the longer period and only the
 top times it separately. In ``func`` and ``mbist`` each crossing is bounded
 by a maximum delay of 10 ns without clock latency, and its hold check is
-removed. No clock group or full false path is used.
+removed. No clock group or full false path is used. In ``shift`` and
+``capture`` the tester drives ``rst_smp_n`` and ``hresetn`` on the falling
+edge of ``tck``, timed like the other inputs, and holds ``trst_n`` high:
+the TAP takes no part in scan, and its registers shift on the chains.
 
 5.3 Resets
 ----------
