@@ -118,15 +118,6 @@ to = ["u_reset_sync_tck.stage1", "u_reset_sync_tck.stage2"]
 modes = ["func", "mbist"]
 reason = "asynchronous assertion, release through the two-stage synchronizer"
 
-# Each chain runs from its scan_in port through a partition and then
-# through a segment of top flops to scan_out. It moves data only with
-# scan_en high, in shift mode.
-[[crossing]]
-scheme = "other"
-from = ["u_partition*.scan_out"]
-modes = ["func", "mbist"]
-reason = "scan path, active only in shift mode with every register on tck"
-
 # The last top flop of each chain segment drives its scan_out port. In
 # func and mbist the port is timed against tck with a false path, and
 # the tester reads it only in shift mode.

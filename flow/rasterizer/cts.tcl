@@ -557,7 +557,7 @@ close $report_file
 # --------------------------------------------------------------
 # Scan enable and test mode are left free, so that the shift paths into
 # every SCD pin get their hold repair too, as in placement.
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 repair_design
 repair_timing -setup -setup_margin 0.10 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
@@ -565,7 +565,7 @@ detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 detailed_placement -max_displacement $displacement
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 check_placement -verbose
 
 write_db $build_dir/cts.odb

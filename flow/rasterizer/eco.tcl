@@ -252,12 +252,12 @@ foreach pin $slow_clock_pins {
 # pin load then drives the routed wire (a sg13g2_buf_1 took 1.1 ns on
 # 0.24 pF). The smallest buffer is barred, as in every stage since
 # placement, and setup is repaired by sizing and pin swaps alone.
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
 mend_hold eco_hold_func 0.0
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 
 # Hold in the test modes. Each mode's constraints replace the others,
 # since OpenSTA keeps one set, and setup is timed again in func last.

@@ -4,7 +4,12 @@
 
 source [file join [file dirname [info script]] session.tcl]
 set ::clock_tree_built 1
-open_stage $build_dir/eco.odb
+# The second ECO round's database, unless another is named
+if {[info exists ::env(FINAL_INPUT)]} {
+  open_stage $::env(FINAL_INPUT)
+} else {
+  open_stage $build_dir/eco2.odb
+}
 
 # --------------------------------------------------------------
 # Final views

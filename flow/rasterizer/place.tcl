@@ -13,9 +13,12 @@ set_routing_layers -signal Metal2-TopMetal1
 # 0.6 ns on 30 to 80 fF.
 set_dont_use sg13g2_buf_1
 
-# Scan enable and test mode are left free while repairing, so that
-# their nets are buffered and the shift paths repaired as well
-unset_case_analysis [get_ports {test_mode scan_en}]
+# Scan enable, test mode and the scan inputs are left free while
+# repairing, so that their nets are buffered and the shift paths
+# repaired as well. buffer_ports and the resizer pass inputs under case
+# analysis by: run R16 left scan_in driving the partitions' scan pins
+# with no buffer, and run R18 left its buffers on 720 fF against 600 fF.
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 
 # --------------------------------------------------------------
 # Vertical channels
@@ -148,12 +151,7 @@ repair_tie_fanout $cell_library/sg13g2_tielo/L_LO
 # --------------------------------------------------------------
 # Repair at the slow corner
 # --------------------------------------------------------------
-# buffer_ports passes inputs under case analysis by, and the scan
-# inputs are held at 0 in the functional mode: run R16 left them
-# driving the partitions' scan pins with no buffer.
-unset_case_analysis [get_ports {scan_in[*]}]
 buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $displacement
@@ -176,7 +174,7 @@ write_def $build_dir/placed.def
 # --------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 estimate_parasitics -placement
 set timing_report $report_dir/placed_timing.txt
 tee -file $timing_report -quiet {

@@ -123,7 +123,7 @@ foreach corner {slow fast} {
 # Scan enable and test mode stay free, as in placement and the tree
 # stage. A second round catches the hold misses that the rerouted
 # clock wires of moved cells bring back.
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 foreach round {1 2} {
   global_route -start_incremental
   repair_design
@@ -134,7 +134,7 @@ foreach round {1 2} {
   global_route -end_incremental -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
 }
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 
 foreach corner {slow fast} {
   puts $grt_summary [format "after repair   %-5s setup %7.3f  tns %9.3f  hold %7.3f  hold tns %9.3f" $corner \

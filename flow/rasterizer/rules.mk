@@ -13,7 +13,7 @@ VIEW_FILES      = $(PARTITION_VIEWS)/raster_partition.lef $(PARTITION_VIEWS)/ras
 
 export PARTITION_VIEWS
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-route-fails top-eco top-final top-ir top-clean
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-route-fails top-eco top-eco2 top-final top-ir top-clean
 
 # --------------------------------------------------------------
 # Stages
@@ -72,7 +72,7 @@ PARTITION_GDS = $(PARTITION_FINAL)/final.gds
 TOP_LEFS      = $(KIT_LEFS) $(CAPTURE_LEF) $(PARTITION_VIEWS)/raster_partition.lef
 
 top-eco: top-route
-	$(STAGE) $(TOP_BUILD)/route.spef $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl -- \
+	$(STAGE) $(TOP_BUILD)/route.spef $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/session.tcl -- \
 	  env EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/route.spef \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
 	$(STAGE) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
@@ -80,8 +80,23 @@ top-eco: top-route
 	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
-top-final: top-eco
-	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl \
+# A second round of the same ECO on the extracted first round: the
+# first round of run R18 rerouted 845 nets and its routed result lost
+# 0.16 ns of setup and 0.09 ns of hold against its repair (-0.100 and
+# -0.012 ns at sign-off); the second, on R18's database, rerouted 26
+# nets and ended at +0.178 and +0.080 ns (run R19).
+top-eco2: top-eco
+	$(STAGE) $(TOP_BUILD)/eco.spef $(TOP_BUILD)/eco.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/session.tcl -- \
+	  env EXTRACT_DB=$(TOP_BUILD)/eco.odb EXTRACT_SPEF=$(TOP_BUILD)/eco.spef \
+	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
+	$(STAGE) $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef \
+	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
+	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(VIEW_FILES) -- \
+	  bash -o pipefail -c 'env ECO_INPUT=$(TOP_BUILD)/eco.odb ECO_SPEF=$(TOP_BUILD)/eco.spef ECO_OUTPUT=$(TOP_BUILD)/eco2.odb \
+	    $(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco2.log'
+
+top-final: top-eco2
+	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/final.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log'
 	@test -f $(PARTITION_GDS) || { echo "top-final: no partition GDS at $(PARTITION_GDS), run partition-final first" >&2; exit 1; }
