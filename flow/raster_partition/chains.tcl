@@ -62,7 +62,8 @@ proc chain_members {bterm} {
     }
     # Timing-driven placement keeps the buffers of its repair, so a
     # hop may pass buffers, which are walked through.
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+        || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       lappend buffers $inst
       set net [[$inst findITerm A] getNet]
       continue
@@ -253,16 +254,30 @@ proc order_chains {block report {end_check first_stage}} {
 
     # The scan_out port gets a buffer beside the last flop, so that the
     # long hop to the port is a net of its own and not a branch of the
-    # flop's functional net.
-    set end_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] \
-                      "scan_end_buffer_[regsub -all {[^0-9]} [$out_port getName] {}]"]
+    # flop's functional net, and a delay cell beside the port, so that
+    # the port's output hold holds against the later clock of the
+    # partitions' registers in flat timing (R18: -0.058 ns at scan_out[7]
+    # in shift at the fast corner). The delay cell drives a short net
+    # only, which gives repair no reason to resize it.
+    set index [regsub -all {[^0-9]} [$out_port getName] {}]
+    set end_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_end_buffer_$index"]
     lassign [[lindex $order end] getLocation] end_x end_y
     $end_buffer setLocation $end_x $end_y
     $end_buffer setPlacementStatus PLACED
     [$end_buffer findITerm A] connect $previous
-    set end_net [odb::dbNet_create $block "scan_end_[regsub -all {[^0-9]} [$out_port getName] {}]"]
+    set end_net [odb::dbNet_create $block "scan_end_$index"]
     [$end_buffer findITerm X] connect $end_net
-    $out_port connect $end_net
+    set port_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] "scan_port_delay_$index"]
+    set core [$block getCoreArea]
+    lassign [head_point $out_port] port_x port_y
+    set delay_x [expr {min(max(round($port_x * 1000), [$core xMin]), [$core xMax] - 5000)}]
+    set delay_y [expr {min(max(round($port_y * 1000), [$core yMin]), [$core yMax] - 5000)}]
+    $port_delay setLocation $delay_x $delay_y
+    $port_delay setPlacementStatus PLACED
+    [$port_delay findITerm A] connect $end_net
+    set port_net [odb::dbNet_create $block "scan_port_$index"]
+    [$port_delay findITerm X] connect $port_net
+    $out_port connect $port_net
 
     # Buffers of the old hops that drove scan inputs alone now drive
     # nothing
