@@ -170,9 +170,36 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - --
      - --
+   * - R18
+     - raster_partition
+     - clean make signoff, SIGNOFF PASS
+     - +0.231
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 230,035
+   * - R18
+     - rasterizer
+     - clean make signoff, SIGNOFF FAIL
+     - -0.100
+     - -0.239
+     - -0.012
+     - 0
+     - 0
+     - 403,314
+   * - R19
+     - rasterizer
+     - second ECO round on R18, final stage
+     - +0.178
+     - 0
+     - +0.080
+     - 0
+     - --
+     - --
 
-R5, R9, R11, R12, R15 and R16 figures come from the sign-off command's own extraction,
-R17's from the flow's final stage on parasitics scaled as sign-off's (R16's hold
+R5, R9, R11, R12, R15, R16 and R18 figures come from the sign-off command's own extraction,
+R17's and R19's from the flow's final stage on parasitics scaled as sign-off's (R16's hold
 figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
@@ -193,6 +220,8 @@ Records:
   ordered again from the placed flops, and its whole sign-off run.
 * ``r16-top-eco-trials.rst``: two top ECO trials on the routed R14 top,
   the first with a whole sign-off run, the second on scaled parasitics.
+* ``r18-clean-signoff.rst``: the first ``make signoff`` from a clean
+  checkout, with the partition signed off and the second ECO round (R19).
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the
