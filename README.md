@@ -11,70 +11,77 @@ level, `rasterizer`, holds the sample path, the four 256x32 capture RAMs, the
 segment crossbar, the readout merge, an AHB-Lite register file and an IEEE
 1149.1 TAP that runs memory BIST on all 20 macros.
 
-![Routed partition, run R9](runs/images/r9_partition_routed.png)
+![Routed top, run R18](runs/images/r18_rasterizer_routed.png)
 
-The picture shows the routed partition of run R9: the four 1024x32 banks
-flush with the north and south edges, their pin edges facing the band in the
-middle that holds the bank pipelines, the queue and the drain.
+The picture shows the routed top of run R18 (5,400 x 2,262.64 um): the
+slot with the top's logic and the four capture RAMs in the north-west, the
+four partitions (drawn as their abstracts) around the channel C in the
+middle, and the keep-out of the process monitor in the south-east corner.
 
 ## Status
 
-The design is **not signed off**. The partition now has its outline from
-the routed area, 2,200 x 1,111.32 um at 53.0% (run R12), and its whole
-sign-off run gives `SIGNOFF FAIL` only on `record` (the recorded figures
-were those of the old outline) with `electrical` open on two bank pins
-and one register output. Run R13, which bars the smallest buffer from
-repair, stopped in its ECO on one scan branch over bank 3. The top was
-rebuilt on the new outline (run R14) with the scan segments after the
-partitions, new supply taps, the capture RAM pin buffers, test-mode hold
-repair and `tdo_enable`; its routing and ECO routing are clean, but the
-ECO stopped at the supply join of the pin buffers, so the top's sign-off
-figures below are still those of run R11. Every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The figures below come from run R18, one
+`make signoff` on a clean checkout of commit `b83d5e5` with an empty
+`build/` (`runs/r18-clean-signoff.rst`), unless a row names another run.
+
+* Closed: `raster_partition` gives **SIGNOFF PASS** in R18, every check
+  passing. At the top DRC, LVS, routing, equivalence with the synthesized
+  netlist and with the RTL, gate-level runs, mutants, IR, power, clocks,
+  the port budgets and the levels check pass, as do flat IR, the final
+  targets, the scan shift of every chain of the final netlists and the
+  four-state simulation.
+* Open: the top gives **SIGNOFF FAIL** in R18 on `slack` (setup -0.100 ns
+  on three endpoints, hold -0.012 ns on one scan input), `electrical` (the
+  `scan_in` buffers at 723 fF against 600 fF in shift and capture, 2.67 ns
+  of slew at one partition pin) and `crossings` (a stale entry), and flat
+  timing fails on the same paths and on one `scan_out` hold (-0.058 ns).
+  Each has a fix committed after R18 (`aadd247`, `f577363`): a second ECO
+  round, which on R18's databases ended at +0.178 ns setup and +0.080 ns
+  hold (run R19), `scan_in` free in every repair, and a delay cell at each
+  `scan_out` port. A clean run of the fixed flow has not finished.
+  Every open item stands in `signoff/pending`.
 
 The RTL is frozen as of run R5. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit, and coverage runs in
 CI.
 
-The targets below show the latest measured figure and the run that gave it.
-
 | Target                                   | Specification             | Measured                         | Run |
 |------------------------------------------|---------------------------|----------------------------------|-----|
-| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R7 |
-| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R7 |
-| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R7 |
-| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R7 |
-| Mutants caught, top (all, control)       | 85% and 70%               | 93.3% and 100%                   | R7 |
-| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 95%                    | R9 |
-| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R7 |
-| Gate-level runs, partition               | every run, 4 starts       | 24 of 24 (synthesized and final) | R9 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.173 ns, extracted             | R12 |
-| Partition hold, fast corner              | 0, every mode             | +0.045 ns, extracted             | R12 |
-| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R9 |
-| Partition IR at virus power              | at most 0.4%              | 0.016% (0.20 mV)                 | R9 |
-| Partition slew and load                  | Liberty limits            | two bank pins at 0.737 ns against 0.595 ns, one output at 305 fF against 300 fF | R12 |
-| Clock pin slew (typical), partition      | at most 150 ps            | 123.5 ps                         | R9 |
-| Partition port-register skew             | within 0.5 ns of the mean | 0.279 ns                         | R9 |
-| Partition utilization                    | 53% in about 2:1          | 53.0% in 2200 x 1111.32 um       | R12 |
-| Top setup, slow corner                   | WNS 0 after sign-off      | -0.807 ns on 137 endpoints from `readout_ready`, extracted | R11 |
-| Top hold, every corner                   | 0 after sign-off          | -0.053 ns (func, fast), -0.194 ns (shift, slow), extracted | R11 |
-| Top routing                              | no overflow, clean        | 0 overflow; 5 shorts on Metal5 over a capture RAM after the ECO | R11 |
-| Top DRC and LVS                          | clean                     | DRC: supply tap width, grid and TopVia2 rules at the north edge; LVS: the shorts | R11 |
-| Top channels                             | at most 40 um             | 40 um (C, V1, V2)                | R11 |
-| Top port-register skew                   | within 0.5 ns of the mean | 0.429 ns                         | R11 |
-| Top IR at virus power                    | at most 1.2%              | 0.104% (VDD), 0.100% (VSS)       | R11 |
-| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.646% (VDD), 0.607% (VSS)       | R11 |
-| Flat timing across both levels           | met in every mode         | fails: setup -0.983 ns (func), -3.84 ns on the test-mode reset bypass (shift) | R11 |
-| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R3 xcheck |
-| Scan shift through every chain           | every chain               | final netlists: partition 2 of 2, top 8 of 8 (with the partitions' chains) | R11 |
-| Cells per partition (synthesis)          | about 14,000 planned      | 8,263 (12,858 placed)            | R5 |
-| Top cells (synthesis)                    | about 14,000 planned      | 15,179                           | R7 |
+| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R18 |
+| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R18 |
+| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R18 |
+| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R18 |
+| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R18 |
+| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R18 |
+| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R18 |
+| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R18 |
+| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R18 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.231 ns                        | R18 |
+| Partition hold, every corner             | 0, every mode             | +0.055 ns                        | R18 |
+| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R18 |
+| Partition IR at virus power              | at most 0.4%              | 0.015% (0.18 mV)                 | R18 |
+| Partition power, virus                   | reported                  | 32.2 mW                          | R18 |
+| Partition utilization                    | 53% +- 1 in about 2:1     | 53.0% in 2200 x 1111.32 um       | R18 |
+| Partition port-register skew             | within 0.5 ns of the mean | 0.179 ns                         | R18 |
+| Top sign-off                             | SIGNOFF PASS              | SIGNOFF FAIL: slack, electrical, crossings | R18 |
+| Top setup, slow corner                   | WNS 0, every mode         | -0.100 ns on 3 endpoints (func, mbist); +0.178 ns in the flow after a second ECO round | R18, R19 |
+| Top hold, every corner                   | 0, every mode             | -0.012 ns on one scan input; +0.080 ns in the flow after a second ECO round | R18, R19 |
+| Top slew and load                        | Liberty limits            | scan_in buffers 723 fF against 600 fF (shift, capture); one pin 2.67 ns against 2.51 ns | R18 |
+| Top DRC, LVS, routing                    | clean                     | 0, passed, 0                     | R18 |
+| Top port-register skew                   | within 0.5 ns of the mean | 0.483 ns                         | R18 |
+| Top IR at virus power                    | at most 1.2%              | 0.110%                           | R18 |
+| Top power, virus                         | reported                  | 151.1 mW (130.8 mW in the macros) | R18 |
+| Top utilization                          | die at most 12.6 mm2      | 12.22 mm2 (5400 x 2262.64 um)    | R18 |
+| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.581% (VDD), 0.663% (VSS)       | R18 |
+| Flat timing across both levels           | met in every mode         | fails: setup -0.100 ns, hold -0.012 ns, scan_out[7] hold -0.058 ns (shift, fast); copies' port registers within 0.210 ns (0.30) | R18 |
+| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R18 |
+| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains), final netlists | R18 |
+| Cells per partition (synthesis)          | about 14,000 planned      | 8,263 (12,560 placed)            | R18 |
+| Top cells (synthesis)                    | about 14,000 planned      | 15,212 (22,268 placed; 44,687 with the four partitions) | R18 |
 
 The partition cell count falls well short of the plan, because the plan's
 estimate was made before any RTL. The queue is at its largest allowed depth (32
-entries), and no logic is added to reach a size. The top's figures from the
-clock-tree stage use estimated wire parasitics and the routed partition's
-timing model, so they are estimates.
+entries), and no logic is added to reach a size.
 
 ## Repository
 
@@ -96,6 +103,14 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
 and the IHP SG13G2 kit (`$PDK_ROOT`). Builds go to `build/`, which may be a
 link to a folder outside the checkout.
+
+The top's DRC in its sign-off run starts KLayout decks of 12 to 22 GB
+each, as many at once as `SIGNOFF_J` allows. With `SIGNOFF_J=6` on a
+machine of 47 GB and no swap the kernel stopped them (run R16); R18 ran
+with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was stopped. A whole
+`make signoff` took 106 minutes on 15 cores (R18):
+
+    make signoff NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record
 
 ## Use
 
@@ -121,7 +136,7 @@ Other targets:
 | `make bist-final`      | memory BIST of all 20 macros through the TAP on the final netlists (`bist-final-fault` with two planted faults) |
 | `make mutant-proof`    | k-induction proof that partition mutant 6 equals the design at the splitter's outputs |
 | `make partition-final` | partition stages to GDS: synthesis, floorplan, scan, grid, placement, clock tree, routing, repair on extracted parasitics, final views and stream-out |
-| `make top-final`       | top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, repair on extracted parasitics in every mode (`top-eco`), final views and stream-out |
+| `make top-final`       | top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, two rounds of repair on extracted parasitics scaled as sign-off scales them, in every mode (`top-eco`, `top-eco2`), final views and stream-out |
 | `make place`           | both levels placed, flat IR estimate, early sign-off of both placed databases |
 | `make flat-timing`     | flat timing across both levels in sta, every mode at both corners, from the whole sign-off runs |
 | `make flat-ir`         | flat static IR of the die at 1.25 times virus power, on a database merged from both levels |
