@@ -37,7 +37,8 @@ on RTL still has to be repeated on the final netlist.
        to each partition in each cycle, which gives 64N cycles for N = 1 to
        8 (section 2.2).
      - runs ``workload``, ``n8`` and ``n2n4``
-     - passed on RTL in R1 (64.03, 128.06, 256.03 and 512.0 cycles)
+     - passed on RTL in R1 (64.03, 128.06, 256.03 and 512.0 cycles); on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 2
      - The forward covered only words still inside the pipeline. With N = 2
        and rows 60, 64, 60 the stripes 7, 8, 7, 8 read one word again two
@@ -49,7 +50,8 @@ on RTL still has to be repeated on the final netlist.
        from the read's sampling edge to its forward stage, and the youngest
        match wins (section 3.2).
      - run ``hazards``, one word at each distance from 1 to 3 with gaps
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 3
      - Two zero-wait AHB writes 20 ns apart to a ``clk_smp`` register
        changed the holding register while the synchronizer sampled it, so
@@ -60,7 +62,8 @@ on RTL still has to be repeated on the final netlist.
        four-phase handshake returns to idle on either side's reset, and the
        minimum reset lengths cover it (interface, sections 5 and 6.1).
      - runs ``ahb`` and ``resets``
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 4
      - TopMetal2 runs east to west and the taps lie on the north and south
        edges, so current reaches the middle of the die on the partition
@@ -76,7 +79,8 @@ on RTL still has to be repeated on the final netlist.
      - floorplan estimate 1.26% in R1; flat analysis of the placed top
        with an estimated top power 0.59% and 0.75% (trial, R7); flat
        analysis of the routed die 0.646% (VDD) and 0.607% (VSS) at 1.25
-       times the virus power (R11)
+       times the virus power (R11); flat analysis of the routed die from a clean checkout 0.581%
+       (VDD) and 0.663% (VSS) (R18)
    * - 5
      - With ``readout_ready`` low for one cycle in mid-drain, eight or nine
        counters per lane were in flight with room for two, and those
@@ -86,7 +90,8 @@ on RTL still has to be repeated on the final netlist.
        valid/ready slice, and the drain issues a read only when its buffer
        has room for all words in flight (section 3.3).
      - run ``backpressure``
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 6
      - A stripe still in flight when a drain started was read by the drain
        before its increment landed, and the clear and the increment raced
@@ -97,7 +102,8 @@ on RTL still has to be repeated on the final netlist.
        decay, and hands back after its last write-back (section 3.3).
      - run ``hazards``, a stripe in flight on the first and on the last
        drained word
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 7
      - The macro forbids any access one cycle before and after a change of
        its BIST enable. BIST entered during full-rate capture made the
@@ -108,7 +114,8 @@ on RTL still has to be repeated on the final netlist.
        hold every memory enable low for one cycle on each side of the
        change, also on a TAP reset (interface, section 7.2).
      - run ``bist``
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 8
      - The raster held no defined value after power-up, after
        ``rst_smp_n`` (a reset in mid-drain left half of it cleared) and
@@ -121,7 +128,8 @@ on RTL still has to be repeated on the final netlist.
      - gate-level runs from random and all-ones starts, run ``resets``
        with a reset in mid-drain and a full readout
      - passed on RTL in R1; partition gate-level 24 of 24 in R5; top
-       synthesized netlist passed in R7, final netlist open
+       synthesized netlist passed in R7, final netlist open; final netlists of both levels, gate-level runs from four starts
+       passed in R18
    * - 9
      - A budget of 66 cycles a record at N = 1 allowed a bubble of two
        cycles per record against the required 64N.
@@ -130,7 +138,8 @@ on RTL still has to be repeated on the final netlist.
        the queues still hold the last (section 4).
      - runs ``workload`` and ``n8`` against the goals of 64.5 and 512.5
        cycles
-     - passed on RTL in R1 (64.03 and 512.0 cycles)
+     - passed on RTL in R1 (64.03 and 512.0 cycles); on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 10
      - Channel ``C`` carried the input groups of three partitions, 3 x 41 =
        123 signals against about 128 usable tracks.
@@ -142,7 +151,8 @@ on RTL still has to be repeated on the final netlist.
      - failed in R6: overflow of about 10,700 over the capture RAMs and at
        the east end of ``C``; no overflow in R8 with upright RAMs; routed
        in R11 without overflow, with five Metal5 shorts over a capture RAM
-       that the ECO stage left
+       that the ECO stage left; routed from a clean checkout with no overflow and no router
+       violation in R18
    * - 11
      - A partition had a single BIST fail flag, so a failing bank could not
        be named, although a flag per macro was promised.
@@ -150,7 +160,8 @@ on RTL still has to be repeated on the final netlist.
      - ``bist_fail`` has one bit per bank, and all 20 flags are read
        through the TAP (interface, section 7).
      - run ``bist_fault``
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - 12
      - ``u_partition0`` faces ``u_partition2`` and ``u_partition3`` at two
        different offsets, so a strap pitch fitted to one left about 40% of
@@ -159,7 +170,7 @@ on RTL still has to be repeated on the final netlist.
      - The TopMetal1 pitch of 20 um divides both the slot width and the
        partition width plus 40 um (section 8.3).
      - floorplan check in CI, strap alignment across ``C``
-     - passed in R1 (floorplan check; 166 bridges per rail)
+     - passed in R1 (floorplan check; 166 bridges per rail); final targets of the clean run passed in R18
    * - S1
      - ``SPC`` was changed while a captured record waited to be drawn, and
        the record was drawn with the new N, which put its segments in the
@@ -168,7 +179,8 @@ on RTL still has to be repeated on the final netlist.
      - N and P are latched with each half when its record starts
        (interface, section 3.2).
      - run ``hazards``
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - S2
      - A reset of ``clk_smp`` alone returned the configuration on that side
        to its reset values, while the AHB registers still showed the
@@ -179,7 +191,8 @@ on RTL still has to be repeated on the final netlist.
        ``rst_smp_n`` and of ``hresetn``. A command still in flight is
        cancelled and flagged in ``STATUS.CANCELLED`` (interface, section 5).
      - run ``resets``
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - S3
      - After a BIST run the capture halves still held data from before
        entry, and that data was drawn into the raster as a waveform.
@@ -187,7 +200,8 @@ on RTL still has to be repeated on the final netlist.
      - The functional units return to their reset state on BIST entry and
        on exit, so both halves are empty (section 2.4).
      - run ``bist``
-     - passed on RTL in R1
+     - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
+       starts passed in R18
    * - S4
      - The scan capture cycle was not timed. With ``test_mode`` = 1 and
        ``scan_en`` = 0, ``tck`` clocks the flops of all three former
@@ -197,7 +211,8 @@ on RTL still has to be repeated on the final netlist.
      - the ``capture`` mode in the timing runs at both corners
      - constrained in the early run of R1; the top tree balances the
        three clocks in test mode to within 0.4 ns of each other (R6);
-       slack open until the top is routed
+       slack open until the top is routed; in R18 the test modes' setup passes, and one scan input misses
+       hold by 0.012 ns (a second ECO round, R19, ends at +0.080 ns)
    * - S5
      - A ``DRAIN`` command that met a partition busy with its clear sweep,
        BIST or a drain was lost, or hung the readout.
@@ -236,7 +251,9 @@ findings of that review are given in the following table.
        buffers close the rest at the slow corner (section 6.3).
      - hold at both corners in the top's timing runs, capture RAM pins
      - met in R11: at every corner the only hold miss of the functional
-       mode is one merge scan path, and no capture RAM pin misses
+       mode is one merge scan path, and no capture RAM pin misses; in R18 no capture RAM pin misses, and one scan input of the
+       readout merge misses hold by 0.012 ns (R19: +0.080 ns after a second
+       ECO round)
    * - U2
      - Section 9.4 named the run from the slot to ``u_partition1`` as the
        longest. ``cfg_busy`` of ``u_partition2`` runs about 5.3 mm to the merge
@@ -248,7 +265,8 @@ findings of that review are given in the following table.
      - setup at the slow corner in the top's timing runs
      - met in R11: the slow-corner setup misses are all on the
        ``readout_ready`` paths, and the long ``cfg_busy`` and
-       ``cfg_drain_start`` runs pass
+       ``cfg_drain_start`` runs pass; in R18 the readout_ready paths are met, and the setup misses
+       (-0.100 ns, three endpoints) are in the segment dispatch
    * - U3
      - A constant readout pin pitch of 1.2 um is off the 0.42 um track grid,
        and three tracks (1.26 um) for 33 pins need 40.3 um, more than the
@@ -258,7 +276,7 @@ findings of that review are given in the following table.
        placement already does (section 7.4).
      - floorplan check in CI, pin sides; routing of the top
      - passed in R11 (floorplan check in CI, and no router violation at
-       the mouth of ``C``)
+       the mouth of ``C``); no router violation in R18
    * - U4
      - Section 8.1 said that the SRAM supply pins run upright. Turned by
        R90 or MXR90, the capture RAMs' Metal4 supply pins run east to west,
@@ -267,4 +285,4 @@ findings of that review are given in the following table.
      - Section 8.1 is corrected. The upright TopMetal1 straps land on the
        pins through via stacks, and ``VDDARRAY!`` joins ``VDD``.
      - sign-off ``grid`` and ``ir`` of the top
-     - passed in R11 (sign-off ``grid`` and ``ir``, whole run)
+     - passed in R11 (sign-off ``grid`` and ``ir``, whole run); passed in R18 from a clean checkout
