@@ -197,8 +197,26 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - --
      - --
+   * - R20
+     - raster_partition
+     - release run, SIGNOFF PASS
+     - +0.299
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 230,031
+   * - R20
+     - rasterizer
+     - release run, SIGNOFF FAIL on clocks
+     - +0.115
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 404,546
 
-R5, R9, R11, R12, R15, R16 and R18 figures come from the sign-off command's own extraction,
+R5, R9, R11, R12, R15, R16, R18 and R20 figures come from the sign-off command's own extraction,
 R17's and R19's from the flow's final stage on parasitics scaled as sign-off's (R16's hold
 figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
@@ -222,6 +240,8 @@ Records:
   the first with a whole sign-off run, the second on scaled parasitics.
 * ``r18-clean-signoff.rst``: the first ``make signoff`` from a clean
   checkout, with the partition signed off and the second ECO round (R19).
+* ``r20-release.rst``: the release run of release 1.0, from a clean
+  checkout.
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

@@ -11,35 +11,31 @@ level, `rasterizer`, holds the sample path, the four 256x32 capture RAMs, the
 segment crossbar, the readout merge, an AHB-Lite register file and an IEEE
 1149.1 TAP that runs memory BIST on all 20 macros.
 
-![Routed top, run R18](runs/images/r18_rasterizer_routed.png)
+![Routed top, run R20](runs/images/r20_rasterizer_routed.png)
 
-The picture shows the routed top of run R18 (5,400 x 2,262.64 um): the
+The picture shows the routed top of run R20 (5,400 x 2,262.64 um): the
 slot with the top's logic and the four capture RAMs in the north-west, the
 four partitions (drawn as their abstracts) around the channel C in the
 middle, and the keep-out of the process monitor in the south-east corner.
 
 ## Status
 
-The design is **not signed off**. The figures below come from run R18, one
-`make signoff` on a clean checkout of commit `b83d5e5` with an empty
-`build/` (`runs/r18-clean-signoff.rst`), unless a row names another run.
+The design is **not signed off**. Release 1.0 (`doc/release.rst`) comes
+from run R20, one `make signoff` on a clean checkout of commit `f577363`
+with an empty `build/` (`runs/r20-release.rst`); the figures below are
+R20's unless a row names another run.
 
-* Closed: `raster_partition` gives **SIGNOFF PASS** in R18, every check
-  passing. At the top DRC, LVS, routing, equivalence with the synthesized
-  netlist and with the RTL, gate-level runs, mutants, IR, power, clocks,
-  the port budgets and the levels check pass, as do flat IR, the final
-  targets, the scan shift of every chain of the final netlists and the
-  four-state simulation.
-* Open: the top gives **SIGNOFF FAIL** in R18 on `slack` (setup -0.100 ns
-  on three endpoints, hold -0.012 ns on one scan input), `electrical` (the
-  `scan_in` buffers at 723 fF against 600 fF in shift and capture, 2.67 ns
-  of slew at one partition pin) and `crossings` (a stale entry), and flat
-  timing fails on the same paths and on one `scan_out` hold (-0.058 ns).
-  Each has a fix committed after R18 (`aadd247`, `f577363`): a second ECO
-  round, which on R18's databases ended at +0.178 ns setup and +0.080 ns
-  hold (run R19), `scan_in` free in every repair, and a delay cell at each
-  `scan_out` port. A clean run of the fixed flow has not finished.
-  Every open item stands in `signoff/pending`.
+* Closed: `raster_partition` gives **SIGNOFF PASS**, every check passing.
+  At the top slack (every mode and corner), electrical, DRC, LVS, routing,
+  crossings, equivalence with the synthesized netlist and with the RTL,
+  gate-level runs, mutants, IR, power, the port budgets and the levels
+  check pass, and so do the project's own checks: flat timing, flat IR,
+  the final targets, the scan shift of every chain of the final netlists
+  and the four-state simulation.
+* Open: the top gives **SIGNOFF FAIL** on `clocks` alone: five registers
+  of the readout output slice arrive 0.504 ns before the mean of the
+  `clk_smp` port registers at the slow corner, against 0.5 ns. This and
+  the other open items stand in `signoff/pending`.
 
 The RTL is frozen as of run R5. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit, and coverage runs in
@@ -47,37 +43,37 @@ CI.
 
 | Target                                   | Specification             | Measured                         | Run |
 |------------------------------------------|---------------------------|----------------------------------|-----|
-| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R18 |
-| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R18 |
-| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R18 |
-| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R18 |
-| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R18 |
-| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R18 |
-| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R18 |
-| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R18 |
-| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R18 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.231 ns                        | R18 |
-| Partition hold, every corner             | 0, every mode             | +0.055 ns                        | R18 |
-| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R18 |
-| Partition IR at virus power              | at most 0.4%              | 0.015% (0.18 mV)                 | R18 |
-| Partition power, virus                   | reported                  | 32.2 mW                          | R18 |
-| Partition utilization                    | 53% +- 1 in about 2:1     | 53.0% in 2200 x 1111.32 um       | R18 |
-| Partition port-register skew             | within 0.5 ns of the mean | 0.179 ns                         | R18 |
-| Top sign-off                             | SIGNOFF PASS              | SIGNOFF FAIL: slack, electrical, crossings | R18 |
-| Top setup, slow corner                   | WNS 0, every mode         | -0.100 ns on 3 endpoints (func, mbist); +0.178 ns in the flow after a second ECO round | R18, R19 |
-| Top hold, every corner                   | 0, every mode             | -0.012 ns on one scan input; +0.080 ns in the flow after a second ECO round | R18, R19 |
-| Top slew and load                        | Liberty limits            | scan_in buffers 723 fF against 600 fF (shift, capture); one pin 2.67 ns against 2.51 ns | R18 |
-| Top DRC, LVS, routing                    | clean                     | 0, passed, 0                     | R18 |
-| Top port-register skew                   | within 0.5 ns of the mean | 0.483 ns                         | R18 |
-| Top IR at virus power                    | at most 1.2%              | 0.110%                           | R18 |
-| Top power, virus                         | reported                  | 151.1 mW (130.8 mW in the macros) | R18 |
-| Top utilization                          | die at most 12.6 mm2      | 12.22 mm2 (5400 x 2262.64 um)    | R18 |
-| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.581% (VDD), 0.663% (VSS)       | R18 |
-| Flat timing across both levels           | met in every mode         | fails: setup -0.100 ns, hold -0.012 ns, scan_out[7] hold -0.058 ns (shift, fast); copies' port registers within 0.210 ns (0.30) | R18 |
-| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R18 |
-| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains), final netlists | R18 |
-| Cells per partition (synthesis)          | about 14,000 planned      | 8,263 (12,560 placed)            | R18 |
-| Top cells (synthesis)                    | about 14,000 planned      | 15,212 (22,268 placed; 44,687 with the four partitions) | R18 |
+| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R20 |
+| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R20 |
+| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R20 |
+| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R20 |
+| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R20 |
+| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R20 |
+| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R20 |
+| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R20 |
+| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R20 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.299 ns                        | R20 |
+| Partition hold, every corner             | 0, every mode             | +0.055 ns                        | R20 |
+| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R20 |
+| Partition IR at virus power              | at most 0.4%              | 0.015% (0.18 mV)                 | R20 |
+| Partition power, virus                   | reported                  | 32.1 mW                          | R20 |
+| Partition utilization                    | 53% +- 1 in about 2:1     | 53.0% in 2200 x 1111.32 um       | R20 |
+| Partition port-register skew             | within 0.5 ns of the mean | 0.148 ns                         | R20 |
+| Top sign-off                             | SIGNOFF PASS              | SIGNOFF FAIL on clocks alone     | R20 |
+| Top setup, slow corner                   | WNS 0, every mode         | +0.115 ns                        | R20 |
+| Top hold, every corner                   | 0, every mode             | +0.072 ns                        | R20 |
+| Top slew and load                        | Liberty limits            | within every limit               | R20 |
+| Top DRC, LVS, routing                    | clean                     | 0, passed, 0                     | R20 |
+| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.504 ns (five readout registers early) | R20 |
+| Top IR at virus power                    | at most 1.2%              | 0.110%                           | R20 |
+| Top power, virus                         | reported                  | 151.1 mW (130.8 mW in the macros) | R20 |
+| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R20 |
+| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.573% (VDD), 0.659% (VSS)       | R20 |
+| Flat timing across both levels           | met in every mode         | passed: setup +0.115 ns, hold +0.037 ns; copies' port registers within 0.183 ns (0.30) | R20 |
+| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R20 |
+| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains), final netlists | R20 |
+| Cells per partition (synthesis)          | about 14,000 planned      | 8,263 (12,559 placed)            | R20 |
+| Top cells (synthesis)                    | about 14,000 planned      | 15,212 (22,369 placed; 44,687 with the four partitions) | R20 |
 
 The partition cell count falls well short of the plan, because the plan's
 estimate was made before any RTL. The queue is at its largest allowed depth (32
@@ -106,9 +102,9 @@ link to a folder outside the checkout.
 
 The top's DRC in its sign-off run starts KLayout decks of 12 to 22 GB
 each, as many at once as `SIGNOFF_J` allows. With `SIGNOFF_J=6` on a
-machine of 47 GB and no swap the kernel stopped them (run R16); R18 ran
-with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was stopped. A whole
-`make signoff` took 106 minutes on 15 cores (R18):
+machine of 47 GB and no swap the kernel stopped them (run R16); R18 and
+R20 ran with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was
+stopped. A whole `make signoff` took 115 minutes on 15 cores (R20):
 
     make signoff NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record
 
