@@ -49,6 +49,28 @@ set summary [open $report_dir/${eco_name}_summary.txt w]
 puts $summary [slack_summary "routed   "]
 
 # --------------------------------------------------------------
+# Register clock latency as the port budgets count it
+# --------------------------------------------------------------
+# The SDC helper's mean arrival, and the port-register balance that
+# sign-off judges against it, take each register's latency midway
+# between its early and its late arrival at each corner, so that the
+# 5% derates cancel. Run R20 balanced the late arrival at the slow
+# corner and the early one at the fast corner instead: a readout
+# register then read 0.32 ns before the mean in the ECO and 0.504 ns
+# at sign-off. The result is a dict of corner and latency in ns.
+proc register_latency {pin_name clock} {
+  set pin [get_pins $pin_name]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set latency {}
+  if {[dict exists $found $clock]} {
+    dict for {corner time} [dict get $found $clock] {
+      dict set latency $corner [sta::time_sta_ui $time]
+    }
+  }
+  return $latency
+}
+
+# --------------------------------------------------------------
 # Port register balance
 # --------------------------------------------------------------
 # Sign-off holds each register on a port path within 0.5 ns of its
@@ -58,7 +80,8 @@ puts $summary [slack_summary "routed   "]
 # few sample registers at the west edge of the slot arrive 0.9 ns late
 # at the slow corner. Early registers get a clock buffer a round, one
 # for each leaf net. For late ones the buffer above their leaf is
-# sized up, which sharpens the slew into the leaf.
+# sized up, which sharpens the slew into the leaf. Latencies are
+# counted as sign-off counts them (register_latency above).
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -106,8 +129,12 @@ foreach {clock limit_ns} {clk_smp 0.40 hclk 0.50} {
     set late {}
     foreach name $pins {
       set pin [get_pins $name]
-      set slow_offset [expr {[get_property $pin arrival_max_rise] - $mean_slow}]
-      set fast_offset [expr {[get_property $pin arrival_min_rise] - $mean_fast}]
+      set latency [register_latency $name $clock]
+      if {![dict exists $latency slow] || ![dict exists $latency fast]} {
+        error "port register $name has no $clock latency at both corners"
+      }
+      set slow_offset [expr {[dict get $latency slow] - $mean_slow}]
+      set fast_offset [expr {[dict get $latency fast] - $mean_fast}]
       if {min($slow_offset, $fast_offset) < -$limit_ns && max($slow_offset, $fast_offset) < $limit_ns / 2} {
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $name
       } elseif {max($slow_offset, $fast_offset) > $limit_ns && min($slow_offset, $fast_offset) > -$limit_ns / 2} {
