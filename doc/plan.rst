@@ -1099,8 +1099,11 @@ table.
        C - 3 (C = 11 or 12), the first readout word on edge 1043, the AHB
        address phase of edge 2 taken and those of edges 0 and 1 ignored,
        and ``tms`` taken from edge 2 in two sequences that reach Shift-DR
-       only when edge 1 is ignored and edge 2 is taken. The clear sweep after
-       ``rst_smp_n`` writes every word once and reads none.
+       only when edge 1 is ignored and edge 2 is taken. After ``hresetn``
+       alone, a record captured across the release carries the reset
+       ``SCALE`` in full from the word sampled on the third ``clk_smp`` edge
+       after ``hclk`` edge 4, and not in the word before it. The clear sweep
+       after ``rst_smp_n`` writes every word once and reads none.
    * - ``ahb``
      - Back-to-back writes to each ``clk_smp`` register, readback,
        unused addresses, and ``DRAIN`` commands while pending, while

@@ -785,6 +785,105 @@
     return pack_word(samples);
   endfunction
 
+  // Stream across an hresetn, its trigger word placed so that the record holds the switch
+  localparam int       SWITCH_WORDS      = 48;
+  localparam int       SWITCH_TRIGGER    = 24;
+  localparam int       SWITCH_PRETRIGGER = 16;
+  localparam bit [7:0] SWITCH_OFFSET     = 8'd20;
+  localparam bit [7:0] SWITCH_GAIN       = 8'd48;
+
+  // Word e of that stream, every sample at 80 + e
+  function automatic bit [63:0] switch_word(int index);
+    bit [7:0] samples[8];
+    for (int j = 0; j < 8; j++)
+      samples[j] = 8'(80 + index);
+    return pack_word(samples);
+  endfunction
+
+  // Each word of the record is read from its first column, where its flat segment hits one row.
+  // Words sampled from the switch edge on must carry the reset SCALE in full. The three before it are
+  // still in the scaler at the switch, so each must show the old OFFSET, the old GAIN or both.
+  task automatic check_scale_switch(longint first_edge, longint switch_edge, string what);
+    bit [63:0] observed[FRAME_WORDS];
+    bit [7:0]  sample;
+    bit [7:0]  old_code;
+    bit [7:0]  old_offset_code;
+    bit [7:0]  old_gain_code;
+    bit [7:0]  reset_code;
+    int        row;
+    int        rows_hit;
+    int        start;
+    int        wrong;
+    longint    word_edge;
+    longint    first_reset;
+
+    wait_record_count(1, 4000, {what, ": record across the switch"});
+    wait_status(STATUS_CAPTURING | STATUS_DRAWING, 32'h0, 4000, {what, ": capture stopped by ENABLE = 0"});
+    readout_allowed = readout_allowed + FRAME_WORDS;
+    drain_start     = readout_log.size();
+    ahb_write(REG_COMMAND, COMMAND_DRAIN);
+    while (readout_log.size() < drain_start + FRAME_WORDS)
+      @(negedge clk_smp);
+    for (int w = 0; w < FRAME_WORDS; w++)
+      observed[w] = readout_log[drain_start + w];
+
+    // Record window against the switch edge
+    start = SWITCH_TRIGGER - SWITCH_PRETRIGGER;
+    if (switch_edge - first_edge < start + 4 || switch_edge - first_edge > start + 31)
+      fail($sformatf("%s: switch edge %0d is word %0d of the stream, outside the record", what, switch_edge,
+                     switch_edge - first_edge));
+
+    // Row of each record word
+    wrong       = 0;
+    first_reset = first_edge + start;
+    record_words.delete();
+    for (int w = 0; w < 32; w++) begin
+      sample          = 8'(80 + start + w);
+      word_edge       = first_edge + start + w;
+      old_code        = scale_sample(sample, SWITCH_OFFSET, SWITCH_GAIN);
+      old_offset_code = scale_sample(sample, SWITCH_OFFSET, 8'd32);
+      old_gain_code   = scale_sample(sample, 8'd0, SWITCH_GAIN);
+      reset_code      = scale_sample(sample, 8'd0, 8'd32);
+      if (reset_code == old_code || reset_code == old_offset_code || reset_code == old_gain_code)
+        fail($sformatf("%s: sample %0d does not tell the reset SCALE from the old one", what, sample));
+      rows_hit = 0;
+      row      = 0;
+      for (int r = 0; r < 128; r++)
+        if (observed[256 * w + r][15:0] != 16'h0) begin
+          rows_hit = rows_hit + 1;
+          row      = r;
+        end
+      if (rows_hit != 1 || observed[256 * w + row][15:0] != 16'h1) begin
+        wrong = wrong + 1;
+        fail($sformatf("%s: column %0d holds %0d rows, expected one hit", what, 8 * w, rows_hit));
+      end else if (word_edge >= switch_edge ? row != reset_code :
+                   word_edge >= switch_edge - 3 ? (row != old_code && row != old_offset_code && row != old_gain_code) :
+                   row != old_code) begin
+        wrong = wrong + 1;
+        fail($sformatf("%s: word of clk_smp edge %0d (switch edge %0d) is on row %0d, old SCALE %0d, reset SCALE %0d",
+                       what, word_edge, switch_edge, row, old_code, reset_code));
+      end
+      if (row != reset_code)
+        first_reset = word_edge + 1;
+      record_words.push_back({8{8'(row)}});
+    end
+    $display("INFO %s: reset SCALE in force from the word of clk_smp edge %0d, the third after hclk edge 4 is %0d",
+             what, first_reset, switch_edge);
+
+    // The whole frame against the record as read
+    model_clear();
+    model_add_record(1, 8'd0, 8'd64, 1);
+    for (int w = 0; w < FRAME_WORDS && wrong == 0; w++)
+      if (observed[w] != model_word(w)) begin
+        wrong = wrong + 1;
+        fail($sformatf("%s: word %0d of the drain is %016h, expected %016h", what, w, observed[w], model_word(w)));
+      end
+    model_drain(0, 0);
+    model_records    = 1;
+    model_frame_mark = 1;
+    wait_status(STATUS_DRAINING | STATUS_DRAIN_PEND, 32'h0, 4000, {what, ": drain of the record across the switch"});
+  endtask
+
   // A DRAIN sent once READY is back reaches clk_smp before the clear sweep ends, so the first word
   // of the cleared raster leaves on a fixed edge
   task automatic check_readout_release(string what);
@@ -867,6 +966,8 @@
   task automatic test_reset_release();
     int        found;
     bit [63:0] observed[FRAME_WORDS];
+    longint    first_edge;
+    longint    switch_edge;
 
     // rst_smp_n alone: the first word that capture can write was sampled on edge C - 3
     set_scale(0, 32);
@@ -920,14 +1021,42 @@
     pulse_smp_reset(4);
     check_readout_release("rst_smp_n alone");
 
-    // hresetn alone: the AHB port first takes the address phase of edge 2
-    @(negedge hclk);
-    #(2.7);
-    hresetn = 1'b0;
-    repeat (4) @(negedge hclk);
-    hresetn = 1'b1;
-    ahb_writes_at_release();
+    // hresetn alone in mid-record: the AHB port first takes the address phase of edge 2
+    set_scale(SWITCH_OFFSET, SWITCH_GAIN);
+    set_acquisition(1, SWITCH_PRETRIGGER, 1'b1);
+    wait_status(STATUS_CAPTURING, STATUS_CAPTURING, 4000, "record waiting for a trigger before hresetn");
+    @(negedge clk_smp);
+    #(1.0);
+    for (int e = 0; e < SWITCH_WORDS; e++)
+      stream_queue.push_back({e == SWITCH_TRIGGER, switch_word(e)});
+    fork
+      // Edge that samples stream word 0
+      begin
+        do
+          @(posedge clk_smp);
+        while (adc_sample != switch_word(0));
+        first_edge = smp_cycle;
+      end
+
+      // Third clk_smp edge after hclk edge 4
+      begin
+        @(posedge hresetn);
+        repeat (5) @(posedge hclk);
+        repeat (3) @(posedge clk_smp);
+        switch_edge = smp_cycle;
+      end
+
+      begin
+        @(negedge hclk);
+        #(2.7);
+        hresetn = 1'b0;
+        repeat (4) @(negedge hclk);
+        hresetn = 1'b1;
+        ahb_writes_at_release();
+      end
+    join
     check_ahb_release("hresetn alone");
+    check_scale_switch(first_edge, switch_edge, "hresetn alone");
 
     // trst_n alone: tms is first taken on edge 2
     tap_release_checks("trst_n alone");
