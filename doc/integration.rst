@@ -14,9 +14,8 @@ The rasterizer is delivered as a hardened top level, ``rasterizer``, of
 ``raster_partition``, of 2,200 x 1,111.32 um. The function, the registers
 and the ports are given in "Carnedd-RAW rasterizer: interface". This
 document gives what the chip needs to place, supply, time and test the
-block. Figures name the run that gave them. The design is not signed off
-(section 9), so the views are those of the best routed databases, from
-run R20, the release run.
+block. Figures name the run that gave them. Both levels are signed off,
+and the views come from the final databases of run R22, the release run.
 
 The views are built by ``make handoff`` into ``build/handoff``, from the
 final databases and the sign-off runs that read them. They are listed in
@@ -77,11 +76,10 @@ The block has three clocks: ``clk_smp`` at 100 MHz, ``hclk`` at 50 MHz and
 ``tck`` at 20 MHz. In scan shift and capture ``tck`` clocks every register
 through the clock muxes. Each clock's tree is built inside the block, and
 the port budgets above are referred to the mean arrival at the port
-registers, so the chip sees an ideal clock at the pin. In run R20 the mean
-``clk_smp`` arrival at the top's registers is 4.39 ns at the slow corner,
-2.59 ns at the typical and 1.68 ns at the fast one. Five readout output
-registers lie 0.504 ns before the ``clk_smp`` mean at the slow corner,
-against 0.5 ns (section 9). Inside a partition the mean arrival is 2.51 ns
+registers, so the chip sees an ideal clock at the pin. In run R22 the mean
+``clk_smp`` arrival at the top's port registers, as sign-off counts it, is
+4.19 ns at the slow corner, 2.59 ns at the typical and 1.68 ns at the fast
+one, and no port register lies more than 0.329 ns from it (limit 0.5 ns). Inside a partition the mean arrival is 2.51 ns
 at the slow corner, with its port registers within 0.148 ns; flat, the
 port registers of the four copies lie within 0.183 ns of the mean of all
 copies (limit 0.30 ns).
@@ -106,7 +104,7 @@ Eight chains run from ``scan_in[k]`` through a partition chain and then a
 segment of the top's own flip-flops to ``scan_out[k]``. Chains 2k and
 2k + 1 pass through ``u_partitionk``. The top segments hold 396 flip-flops
 each, 389 in chain 7, and the partition chains 962 and 961, so a chain
-shifts 1,358 bits (1,350 for chain 7; runs R18 and R20). Every
+shifts 1,358 bits (1,350 for chain 7; runs R18, R20 and R22). Every
 flip-flop of the block is on a chain except the two falling-edge TAP
 output registers of ``tdo`` and ``tdo_enable``.
 
@@ -141,7 +139,7 @@ of cells and of every layer below TopMetal2 for the process monitor.
 
 The static IR-drop limit of 2% per rail at 1.25 times the power of the
 power virus is shared as 0.5% for a partition and 1.5% for the top
-(specification, section 8.4). In run R20 a partition drops 0.014% (VDD)
+(specification, section 8.4). In run R22 a partition drops 0.014% (VDD)
 and 0.018% (VSS) at 1.25 times virus power and the top 0.138% and 0.127%
 on their own pins; flat, from the five taps of each rail, the worst drop
 is 6.87 mV (0.573%, VDD) and 7.91 mV (0.659%, VSS), both in the top's own
@@ -152,17 +150,17 @@ partition. Maps of each rail are in ``runs/images``.
 8 Figures
 =========
 
-The figures of the delivered databases are those of run R20, the release
-run (``runs/r20-release.rst``), and the README lists each target with its
-figure. ``raster_partition`` is signed off there. The top fails only the
-port-register balance of ``clk_smp`` (0.504 ns against 0.5 ns); its setup
-(+0.115 ns), hold (+0.072 ns), DRC, LVS and flat timing pass.
+The figures of the delivered databases are those of run R22, the release
+run (``runs/r22-release.rst``), and the README lists each target with its
+figure. Both levels give SIGNOFF PASS there. The top's setup is +0.123 ns
+and its hold +0.072 ns, and flat timing across both levels passes in every
+mode.
 
 9 Known limitations
 ===================
 
-The block is not signed off. Every open item stands in ``signoff/pending``
-with its figure, and the README lists them. In addition:
+The one open item, a gap of the testbench, stands in ``signoff/pending``,
+and the README lists it. In addition:
 
 * The partition abstract is used four times, two instances mirrored about
   the x axis. Its timing model has no RAM pins, so the banks are held in

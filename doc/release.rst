@@ -3,31 +3,34 @@
 .. ==============================================================
 
 =======================================
-Carnedd-RAW rasterizer: release 1.0
+Carnedd-RAW rasterizer: release 1.1
 =======================================
 
 1 Run
 =====
 
-Release 1.0 comes from run R20: one ``make signoff NUM_CORES=12
+Release 1.1 comes from run R22: one ``make signoff NUM_CORES=12
 SIGNOFF_J=4 SIGNOFF_RECORD=--record`` on a clean checkout of commit
-``f577363`` with an empty ``build/``, which rebuilds both levels from
+``ee0d0ca`` with an empty ``build/``, which rebuilds both levels from
 synthesis to GDS, runs both whole sign-off runs and the project's own
 checks, and builds the hand-off views (``make handoff`` is one of its
 steps). It took 115 minutes on 15 cores. The release commit adds only
 documents, the run records and ``runs/signoff.csv`` as that run wrote it.
-The record is ``runs/r20-release.rst``.
+The record is ``runs/r22-release.rst``.
 
 2 Verdicts
 ==========
 
-.. table:: Verdicts of run R20
+Both levels are signed off. The verdicts of the run are given in the
+following table.
+
+.. table:: Verdicts of run R22
 
    ======================= ===================================================
    Level or check          Verdict
    ======================= ===================================================
    ``raster_partition``    SIGNOFF PASS, 29 checks passed
-   ``rasterizer``          SIGNOFF FAIL on ``clocks`` alone, 29 checks passed
+   ``rasterizer``          SIGNOFF PASS, 30 checks passed
    flat timing             PASS, every mode at both corners
    flat IR                 PASS, 0.573% (VDD) and 0.659% (VSS) at 1.25 times
                            virus power, limit 2%
@@ -37,9 +40,19 @@ The record is ``runs/r20-release.rst``.
    hand-off views          built and read back
    ======================= ===================================================
 
-The design is not signed off: the top's ``clocks`` check fails.
+3 Changes from release 1.0
+==========================
 
-3 Delivered
+* The top's ECO balances its port registers on the clock latency that
+  sign-off and the port budgets count, midway between early and late
+  arrival. Release 1.0 failed ``clocks`` on five readout registers
+  0.504 ns before the ``clk_smp`` mean. In R22 the worst is 0.329 ns.
+* The testbench checks the ``hresetn`` entry of the reset table at its
+  edge for ``hresetn`` alone.
+* A proof shows the top's surviving mutant 10 equivalent wherever the
+  partition reads the bank.
+
+4 Delivered
 ===========
 
 ``make handoff`` writes into ``build/handoff``, for both levels: GDS, LEF
@@ -51,20 +64,17 @@ both rails and a manifest with the run, commit and checksum of every file.
 The views are generated and not committed. The integration notes are
 "Carnedd-RAW rasterizer: integration".
 
-4 Open items
+5 Open items
 ============
 
-Every open item stands in ``signoff/pending``:
-
-* ``rasterizer:clocks``: five registers of the readout output slice arrive
-  0.504 ns before the mean of the ``clk_smp`` port registers at the slow
-  corner, against 0.5 ns.
-* The reset table's ``hresetn`` entry for the sample ports is not checked
-  at its edge by the bench.
-* The top's mutant 10 survives, reasoned equivalent, with no proof.
+One item stands in ``signoff/pending``. With all three resets released
+together, the bench does not check the ``hresetn`` entry for the sample
+ports at its edge, because the reset configuration then equals the
+``clk_smp`` side's own reset state and changes nothing at those ports.
 
 Further limitations are listed in the integration notes, section 9: the
 hand-off SPEF corners use the kit's maximum and minimum rules, not
 sign-off's scaling of the nominal extraction; the top's sign-off DRC needs
 about 100 GB of memory and swap at ``SIGNOFF_J=4``; the virus captures at
-about half rate with short carries.
+about half rate with short carries. The memory BIST run on the final
+netlists comes from runs R11 and R12 and was not repeated on R22's.

@@ -215,14 +215,41 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - 0
      - 404,546
+   * - R21
+     - rasterizer
+     - ECO with midway latencies on R20's routed top, clocks, slack and electrical pass
+     - +0.123
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - --
+   * - R22
+     - raster_partition
+     - release run, SIGNOFF PASS
+     - +0.299
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 230,031
+   * - R22
+     - rasterizer
+     - release run, SIGNOFF PASS
+     - +0.123
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 404,693
 
-R5, R9, R11, R12, R15, R16, R18 and R20 figures come from the sign-off command's own extraction,
+R5, R9, R11, R12, R15, R16, R18, R20, R21 and R22 figures come from the sign-off command's own extraction,
 R17's and R19's from the flow's final stage on parasitics scaled as sign-off's (R16's hold
 figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
-``runs/signoff.csv`` holds the main figures of R9 and R11 as ``signoff run --record``
-wrote them, and later whole runs are compared with it. R6 and R8 figures are
+``runs/signoff.csv`` holds the main figures of both levels as R22's
+``signoff run --record`` wrote them. R6 and R8 figures are
 from the clock-tree stage on estimated parasitics.
 
 Records:
@@ -242,6 +269,8 @@ Records:
   checkout, with the partition signed off and the second ECO round (R19).
 * ``r20-release.rst``: the release run of release 1.0, from a clean
   checkout.
+* ``r22-release.rst``: the cause of R20's port skew, the ECO trial on
+  R20's top (R21) and the release run of release 1.1 (R22).
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

@@ -26,16 +26,16 @@ rasterizer,bench_record_cycles_n4,256.031
 rasterizer,bench_record_cycles_n8,512
 rasterizer,bench_virus_from_ns,14523
 rasterizer,bench_virus_to_ns,54520
-rasterizer,cell_area_um2,404546
+rasterizer,cell_area_um2,404693
 rasterizer,core_area_um2,1.21838e+07
 rasterizer,die_area_um2,1.22183e+07
 rasterizer,excepted_endpoints,584
 rasterizer,exceptions,39
-rasterizer,hold_slack_ns,0.072386
+rasterizer,hold_slack_ns,0.072128
 rasterizer,max_delays_ns,10
 rasterizer,period_ns,10
-rasterizer,power_mw,151.101
-rasterizer,setup_slack_ns,0.11529
+rasterizer,power_mw,151.137
+rasterizer,setup_slack_ns,0.123269
 rasterizer,synth_cells,15212
 rasterizer,timed_endpoints,31266
-rasterizer,wire_length_um,1.63538e+06
+rasterizer,wire_length_um,1.6356e+06

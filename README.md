@@ -11,31 +11,30 @@ level, `rasterizer`, holds the sample path, the four 256x32 capture RAMs, the
 segment crossbar, the readout merge, an AHB-Lite register file and an IEEE
 1149.1 TAP that runs memory BIST on all 20 macros.
 
-![Routed top, run R20](runs/images/r20_rasterizer_routed.png)
+![Routed top, run R22](runs/images/r22_rasterizer_routed.png)
 
-The picture shows the routed top of run R20 (5,400 x 2,262.64 um): the
+The picture shows the routed top of run R22 (5,400 x 2,262.64 um): the
 slot with the top's logic and the four capture RAMs in the north-west, the
 four partitions (drawn as their abstracts) around the channel C in the
 middle, and the keep-out of the process monitor in the south-east corner.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 (`doc/release.rst`) comes
-from run R20, one `make signoff` on a clean checkout of commit `f577363`
-with an empty `build/` (`runs/r20-release.rst`); the figures below are
-R20's unless a row names another run.
+Both levels are **signed off**. Release 1.1 (`doc/release.rst`) comes from
+run R22, one `make signoff` on a clean checkout of commit `ee0d0ca` with an
+empty `build/` (`runs/r22-release.rst`). It gave **SIGNOFF PASS** at
+`raster_partition` and at `rasterizer`, and every own check passed: flat
+timing, flat IR at 1.25 times virus power, the final targets, the scan
+shift of every chain of the final netlists and the four-state simulation.
+The figures below are R22's unless a row names another run.
 
-* Closed: `raster_partition` gives **SIGNOFF PASS**, every check passing.
-  At the top slack (every mode and corner), electrical, DRC, LVS, routing,
-  crossings, equivalence with the synthesized netlist and with the RTL,
-  gate-level runs, mutants, IR, power, the port budgets and the levels
-  check pass, and so do the project's own checks: flat timing, flat IR,
-  the final targets, the scan shift of every chain of the final netlists
-  and the four-state simulation.
-* Open: the top gives **SIGNOFF FAIL** on `clocks` alone: five registers
-  of the readout output slice arrive 0.504 ns before the mean of the
-  `clk_smp` port registers at the slow corner, against 0.5 ns. This and
-  the other open items stand in `signoff/pending`.
+One gap of the testbench remains in `signoff/pending`: with all three
+resets released together, the `hresetn` entry for the sample ports is not
+checked at its edge, because the reset configuration then equals the
+`clk_smp` side's own reset state and changes nothing at those ports.
+The top's mutant 10 survives in sign-off's draw. It is shown equivalent
+wherever the partition reads the bank by a proof in `tests/formal`
+(`make mutant-proof`).
 
 The RTL is frozen as of run R5. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit, and coverage runs in
@@ -43,37 +42,37 @@ CI.
 
 | Target                                   | Specification             | Measured                         | Run |
 |------------------------------------------|---------------------------|----------------------------------|-----|
-| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R20 |
-| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R20 |
-| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R20 |
-| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R20 |
-| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R20 |
-| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R20 |
-| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R20 |
-| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R20 |
-| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R20 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.299 ns                        | R20 |
-| Partition hold, every corner             | 0, every mode             | +0.055 ns                        | R20 |
-| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R20 |
-| Partition IR at virus power              | at most 0.4%              | 0.015% (0.18 mV)                 | R20 |
-| Partition power, virus                   | reported                  | 32.1 mW                          | R20 |
-| Partition utilization                    | 53% +- 1 in about 2:1     | 53.0% in 2200 x 1111.32 um       | R20 |
-| Partition port-register skew             | within 0.5 ns of the mean | 0.148 ns                         | R20 |
-| Top sign-off                             | SIGNOFF PASS              | SIGNOFF FAIL on clocks alone     | R20 |
-| Top setup, slow corner                   | WNS 0, every mode         | +0.115 ns                        | R20 |
-| Top hold, every corner                   | 0, every mode             | +0.072 ns                        | R20 |
-| Top slew and load                        | Liberty limits            | within every limit               | R20 |
-| Top DRC, LVS, routing                    | clean                     | 0, passed, 0                     | R20 |
-| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.504 ns (five readout registers early) | R20 |
-| Top IR at virus power                    | at most 1.2%              | 0.110%                           | R20 |
-| Top power, virus                         | reported                  | 151.1 mW (130.8 mW in the macros) | R20 |
-| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R20 |
-| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.573% (VDD), 0.659% (VSS)       | R20 |
-| Flat timing across both levels           | met in every mode         | passed: setup +0.115 ns, hold +0.037 ns; copies' port registers within 0.183 ns (0.30) | R20 |
-| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R20 |
-| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains), final netlists | R20 |
-| Cells per partition (synthesis)          | about 14,000 planned      | 8,263 (12,559 placed)            | R20 |
-| Top cells (synthesis)                    | about 14,000 planned      | 15,212 (22,369 placed; 44,687 with the four partitions) | R20 |
+| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R22 |
+| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R22 |
+| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R22 |
+| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R22 |
+| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R22 |
+| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R22 |
+| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R22 |
+| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R22 |
+| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R22 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.299 ns                        | R22 |
+| Partition hold, every corner             | 0, every mode             | +0.055 ns                        | R22 |
+| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R22 |
+| Partition IR at virus power              | at most 0.4%              | 0.015% (0.18 mV)                 | R22 |
+| Partition power, virus                   | reported                  | 32.1 mW                          | R22 |
+| Partition utilization                    | 53% +- 1 in about 2:1     | 53.0% in 2200 x 1111.32 um       | R22 |
+| Partition port-register skew             | within 0.5 ns of the mean | 0.148 ns                         | R22 |
+| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 30 checks          | R22 |
+| Top setup, slow corner                   | WNS 0, every mode         | +0.123 ns                        | R22 |
+| Top hold, every corner                   | 0, every mode             | +0.072 ns                        | R22 |
+| Top slew and load                        | Liberty limits            | within every limit               | R22 |
+| Top DRC, LVS, routing                    | clean                     | 0, passed, 0                     | R22 |
+| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.329 ns (slow corner)           | R22 |
+| Top IR at virus power                    | at most 1.2%              | 0.110%                           | R22 |
+| Top power, virus                         | reported                  | 151.1 mW (130.8 mW in the macros) | R22 |
+| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R22 |
+| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.573% (VDD), 0.659% (VSS)       | R22 |
+| Flat timing across both levels           | met in every mode         | passed: setup +0.123 ns, hold +0.038 ns; copies' port registers within 0.183 ns (0.30) | R22 |
+| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R22 |
+| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains), final netlists | R22 |
+| Cells per partition (synthesis)          | about 14,000 planned      | 8,263 (12,559 placed)            | R22 |
+| Top cells (synthesis)                    | about 14,000 planned      | 15,212 (22,385 placed; 44,687 with the four partitions) | R22 |
 
 The partition cell count falls well short of the plan, because the plan's
 estimate was made before any RTL. The queue is at its largest allowed depth (32
@@ -96,15 +95,16 @@ entries), and no logic is added to reach a size.
 
 The project needs the `signoff` command installed on the machine (the
 project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+(`$FLOW_HOME`), Yosys, SymbiYosys with Yices (the mutant proofs), Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy,
 and the IHP SG13G2 kit (`$PDK_ROOT`). Builds go to `build/`, which may be a
 link to a folder outside the checkout.
 
 The top's DRC in its sign-off run starts KLayout decks of 12 to 22 GB
 each, as many at once as `SIGNOFF_J` allows. With `SIGNOFF_J=6` on a
-machine of 47 GB and no swap the kernel stopped them (run R16); R18 and
-R20 ran with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was
-stopped. A whole `make signoff` took 115 minutes on 15 cores (R20):
+machine of 47 GB and no swap the kernel stopped them (run R16); R18, R20
+and R22 ran with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was
+stopped. A whole `make signoff` took 115 minutes on 15 cores (R22):
 
     make signoff NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record
 
@@ -118,9 +118,9 @@ It runs the reference model's self-test; the testbench, its coverage and
 its mutants at both levels under `signoff run --only`; the partition flow
 from synthesis through placement with the floorplan check (and a turned-bank
 database that must fail it); the partition views and the top's synthesis;
-`signoff run --early` on both levels; the four-state simulation and the scan
-shift simulation of the placed partition, each with a bad input that must
-fail it. It takes about twelve minutes.
+`signoff run --early` on both levels; the four-state simulation, the scan
+shift simulation of the placed partition and the mutant proofs, each with a
+bad input that must fail it. It takes about twelve minutes.
 
 Other targets:
 
@@ -130,7 +130,7 @@ Other targets:
 | `make handoff`         | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of both levels in `build/handoff`, checked against the sign-off runs, with the flat IR maps |
 | `make virus-activity`  | VCD of the virus window from the RTL bench and its summary (`tests/handoff/virus_summary.txt`) |
 | `make bist-final`      | memory BIST of all 20 macros through the TAP on the final netlists (`bist-final-fault` with two planted faults) |
-| `make mutant-proof`    | k-induction proof that partition mutant 6 equals the design at the splitter's outputs |
+| `make mutant-proof`    | k-induction proofs that partition mutant 6 equals the design at the splitter's outputs and top mutant 10 at every bank output that the partition reads (`mutant-proof-fails` runs a wrong copy of each, which must fail) |
 | `make partition-final` | partition stages to GDS: synthesis, floorplan, scan, grid, placement, clock tree, routing, repair on extracted parasitics, final views and stream-out |
 | `make top-final`       | top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, two rounds of repair on extracted parasitics scaled as sign-off scales them, in every mode (`top-eco`, `top-eco2`), final views and stream-out |
 | `make place`           | both levels placed, flat IR estimate, early sign-off of both placed databases |
