@@ -32,8 +32,8 @@ the following table.
    Liberty                  timing model of each level at the slow, typical and fast
                             corners, one corner a session, from extracted parasitics
    netlist                  final netlist with and without supply pins
-   SPEF                     nominal extraction, and the kit's maximum and minimum rule
-                            sets (these do not bracket the nominal set, section 9)
+   SPEF                     nominal extraction, and the slow and fast corners scaled
+                            from it by 1.12 and 0.88 as sign-off scales them
    SDC                      ``func``, ``shift``, ``capture`` and ``mbist``; each sources
                             the sign-off SDC helper and needs the full netlist
    manifest                 run, commit, source database and checksum of every file
@@ -165,11 +165,9 @@ and the README lists it. In addition:
 * The partition abstract is used four times, two instances mirrored about
   the x axis. Its timing model has no RAM pins, so the banks are held in
   BIST mode only in the partition's own ``mbist`` mode and in flat timing.
-* The kit's maximum and minimum extraction rule sets give 84 to 143% more
-  capacitance than the nominal set, so the slow and fast SPEF views do not
-  reproduce the sign-off timing, which scales the nominal capacitance by
-  1.12 and 0.88. The flow's ECO and final stages use that scaling; the
-  hand-off SPEF views do not yet.
+* The slow and fast SPEF views scale the nominal extraction by 1.12 and
+  0.88, as sign-off does. The kit's maximum and minimum rule sets give 84
+  to 143% more capacitance than the nominal set and are not used.
 * The top's sign-off DRC needs about 100 GB of memory and swap at
   ``SIGNOFF_J=4`` (README, Tools).
 * The flow databases carry the platform's Metal1 and via resistances,

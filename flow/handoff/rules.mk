@@ -12,12 +12,12 @@ SIGNOFF_OUT   ?= $(BUILD_DIR)/signoff
 # The top's final flow and its sign-off run read the routed partition's views
 HANDOFF_TOP_VIEWS = $(PARTITION_BUILD)/views-final
 
-# The kit's extraction rules. The flow and sign-off extract with the
-# nominal set, which a reference extractor made. The minimum and
-# maximum sets were made with open tools.
-RCX_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RCX_RULES_slow = $(RCX_DIR)/ihp-sg13g2.max.magic.rules
-RCX_RULES_fast = $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+# Corner SPEF from the kit's nominal extraction rules, scaled as
+# sign-off scales them. The kit's minimum and maximum sets were made with
+# open tools and give 84 to 143% more capacitance than the nominal one.
+RCX_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RCX_SCALE_slow = 1.12
+RCX_SCALE_fast = 0.88
 
 CELL_LIB_slow    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_fast    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -63,9 +63,9 @@ endef
 
 # SPEF of one RC corner: corner, folder, level, database
 define extract_stage
-$(STAGE) $(2)/$(3)_$(1).spef $(4) $(HANDOFF_FLOW)/extract_corner.tcl $(RCX_RULES_$(1)) -- \
-  bash -o pipefail -c 'env EXTRACT_DB=$(4) EXTRACT_SPEF=$(2)/$(3)_$(1).spef EXTRACT_RULES=$(RCX_RULES_$(1)) \
-    $(OPENROAD) $(HANDOFF_FLOW)/extract_corner.tcl 2>&1 | tee $(2)/extract_$(1).log'
+$(STAGE) $(2)/$(3)_$(1).spef $(4) $(HANDOFF_FLOW)/extract_corner.tcl $(RCX_RULES) -- \
+  bash -o pipefail -c 'env EXTRACT_DB=$(4) EXTRACT_SPEF=$(2)/$(3)_$(1).spef EXTRACT_RULES=$(RCX_RULES) \
+    EXTRACT_SCALE=$(RCX_SCALE_$(1)) $(OPENROAD) $(HANDOFF_FLOW)/extract_corner.tcl 2>&1 | tee $(2)/extract_$(1).log'
 endef
 
 # Netlist with and without supply pins: folder, level, database
