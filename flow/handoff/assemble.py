@@ -266,11 +266,11 @@ def manifest(args):
               "extracts with the kit's nominal rule set, the one the kit made with a reference extractor",
               "and the one sign-off extracts with. The slow and fast SPEF scale its capacitance by 1.12",
               "and 0.88, as sign-off does for its slow and fast corners. The kit's minimum and maximum",
-              "sets were made with open tools, do not bracket the nominal set and are not used. Every",
-              "SPEF takes its via resistance",
-              "from the database's technology, into which the platform's setRC.tcl writes its own values",
-              "(2 ohm for Via1 to Via4, where the technology LEF gives 20 ohm a cut). Capacitance of each",
-              "SPEF (pF, every coupling capacitor counted once):", "",
+              "sets were made with open tools, do not bracket the nominal set and are not used.",
+              "Every SPEF takes its via resistance from the database's technology, into which the",
+              "platform's setRC.tcl writes its own values (2 ohm for Via1 to Via4, where the technology",
+              "LEF gives 20 ohm a cut). Capacitance of each SPEF (pF, every coupling capacitor counted",
+              "once):", "",
               "  %-18s %-8s %9s %9s %9s %9s" % ("level", "SPEF", "ground", "coupling", "total", "to nominal")]
     for level in LEVELS:
         nominal = None
