@@ -64,6 +64,13 @@ both rails and a manifest with the run, commit and checksum of every file.
 The views are generated and not committed. The integration notes are
 "Carnedd-RAW rasterizer: integration".
 
+The views of release 1.1 were built again by ``make handoff`` from R22's
+databases at commit ``7437fc9``, whose slow and fast SPEF scale the
+nominal extraction by 1.12 and 0.88 as sign-off does. Only the SPEF
+corners and the manifest changed. The top's slow SPEF holds 247.35 pF
+against 220.85 pF nominal (+12.0%), and the total of its nets' lumped
+capacitance equals that of sign-off's slow-corner SPEF of R22 (324.0 pF).
+
 5 Open items
 ============
 
@@ -73,8 +80,7 @@ ports at its edge, because the reset configuration then equals the
 ``clk_smp`` side's own reset state and changes nothing at those ports.
 
 Further limitations are listed in the integration notes, section 9: the
-hand-off SPEF corners use the kit's maximum and minimum rules, not
-sign-off's scaling of the nominal extraction; the top's sign-off DRC needs
-about 100 GB of memory and swap at ``SIGNOFF_J=4``; the virus captures at
-about half rate with short carries. The memory BIST run on the final
+top's sign-off DRC needs about 100 GB of memory and swap at
+``SIGNOFF_J=4``, and the virus captures at about half rate with short
+carries. The memory BIST run on the final
 netlists comes from runs R11 and R12 and was not repeated on R22's.

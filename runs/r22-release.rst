@@ -127,6 +127,12 @@ The figures of both levels, before and after:
   synchronizer are not on the ``port_balance`` nets that the SPEF gives
   them. Sign-off extracts its own parasitics, and its routing and LVS
   checks pass, so the warning was not followed up.
+* The hand-off views were built again after R22 by ``make handoff`` at
+  commit ``7437fc9`` on R22's databases, with slow and fast SPEF scaled
+  from the nominal extraction (1.12 and 0.88) in place of the kit's
+  maximum and minimum rule sets. The top's slow SPEF then holds the same
+  lumped net capacitance as sign-off's slow SPEF, 324.0 pF. ``make
+  handoff-fails`` passed on the same build.
 * The memory BIST run on the final netlists was not repeated on R22's.
 * The pictures are ``runs/images/r22_rasterizer_routed.png`` and
   ``runs/images/r22_partition_routed.png``, the IR maps
