@@ -123,10 +123,11 @@ All 20 macros are tested through the TAP with the ``MBIST`` instruction
 register with ``ENABLE`` = 1, then with ``ENABLE`` = 1 and ``START`` = 1,
 and read the register until ``DONE`` = 1. Bits 7:4 give the capture RAMs
 and bits 23:8 the banks. A march takes 10,240 ``clk_smp`` cycles on the
-banks and 2,560 on the capture RAMs. On the final netlists of runs R11 and
-R12, the time from the ``MBIST`` instruction to ``DONE`` read through the
-TAP was 108.9 us, and a stuck bit planted in one bank and one capture RAM
-set exactly those two flags (``make bist-final``, ``make bist-final-fault``).
+banks and 2,560 on the capture RAMs. On the final netlists of run R22, as
+on those of R11 and R12, the time from the ``MBIST`` instruction to
+``DONE`` read through the TAP was 108.9 us, and a stuck bit planted in one
+bank and one capture RAM set exactly those two flags (``make bist-final``,
+``make bist-final-fault``).
 
 7 Power
 =======

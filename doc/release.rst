@@ -82,5 +82,10 @@ ports at its edge, because the reset configuration then equals the
 Further limitations are listed in the integration notes, section 9: the
 top's sign-off DRC needs about 100 GB of memory and swap at
 ``SIGNOFF_J=4``, and the virus captures at about half rate with short
-carries. The memory BIST run on the final
-netlists comes from runs R11 and R12 and was not repeated on R22's.
+carries.
+
+The memory BIST of all 20 macros through the TAP passed on R22's final
+netlists after the run (``make bist-final``, 108.9 us from the ``MBIST``
+instruction to ``DONE``), and the two planted faults set exactly their two
+flags (``make bist-final-fault``; ``make bist-final-fails`` failed as it
+must).

@@ -133,7 +133,12 @@ The figures of both levels, before and after:
   maximum and minimum rule sets. The top's slow SPEF then holds the same
   lumped net capacitance as sign-off's slow SPEF, 324.0 pF. ``make
   handoff-fails`` passed on the same build.
-* The memory BIST run on the final netlists was not repeated on R22's.
+* After the run, ``make bist-final``, ``bist-final-fault`` and
+  ``bist-final-fails`` ran on R22's final netlists (11 minutes): BIST PASS
+  with 108.9 us from the ``MBIST`` instruction to ``DONE``, the two
+  planted faults flagged on capture RAM 2 and partition 2 bank 1 alone,
+  and BIST FAIL where the faults were judged against a clean
+  expectation.
 * The pictures are ``runs/images/r22_rasterizer_routed.png`` and
   ``runs/images/r22_partition_routed.png``, the IR maps
   ``runs/images/ir_VDD.png`` and ``ir_VSS.png`` and their summary
