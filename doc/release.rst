@@ -14,8 +14,10 @@ SIGNOFF_J=4 SIGNOFF_RECORD=--record`` on a clean checkout of commit
 ``ee0d0ca`` with an empty ``build/``, which rebuilds both levels from
 synthesis to GDS, runs both whole sign-off runs and the project's own
 checks, and builds the hand-off views (``make handoff`` is one of its
-steps). It took 115 minutes on 15 cores. The release commit adds only
-documents, the run records and ``runs/signoff.csv`` as that run wrote it.
+steps). It took 115 minutes on 15 cores. The commits after ``ee0d0ca``
+change documents, the run records, ``runs/signoff.csv`` as that run wrote
+it and the hand-off scripts (section 4), and no file that a sign-off run
+reads.
 The record is ``runs/r22-release.rst``.
 
 2 Verdicts
