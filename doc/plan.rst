@@ -555,13 +555,25 @@ buffer every 100 um. The macro clock gates are moved to an earlier tree
 net (section 6.3).
 
 Port budgets count from the mean clock arrival, and every register on a
-port path must lie within 300 ps of it. Most port registers sit behind
-clock gates, while the BIST result registers hang on the ungated tree
-about 0.5 ns earlier. After the tree is built, each port register that
-leads the mean by more than 0.2 ns gets a ``sg13g2_buf_1`` on its clock
-pin, one a round, until none does. A delay cell would need fewer rounds,
-but its output slew of about 280 ps at the typical corner breaks the clock
-pin limit of 150 ps.
+port path must lie within 300 ps of it. At the top that rule is judged
+across all four copies (section 10.5), whose ``clk_smp`` pins arrive up to
+0.08 ns apart after the top's own balance. The partition therefore holds
+each of its port registers within 0.20 ns of the mean of its port
+registers at both corners, once routed and extracted, and the final
+targets check judges that bound on the sign-off netlist and parasitics.
+
+The tree builder pads every branch to the deepest gated tree, which is
+the BIST engine's (162 registers across the width of the banks). The
+ungated port registers, the BIST results and the drain slice, lead the
+mean, and the few port registers at the ends of the engine tree and
+behind the bank read gates trail it. After the tree is built, a register
+that leads the mean by more than 0.12 ns gets a ``sg13g2_buf_1`` on its
+clock pin, one a round. A register that trails by more than 0.12 ns is
+moved, with any buffer of its own, to the net above its leaf that brings
+it nearest the mean, never past its own clock gate, and a buffer is placed
+beside it where that net's driver lies over 150 um away. A delay cell
+would need fewer rounds, but its output slew of about 280 ps at the
+typical corner breaks the clock pin limit of 150 ps.
 
 Clock nets are routed on Metal3 to Metal5. On the lower layers the global
 router detoured leaf nets in the crowded band between the banks (0.22 pF

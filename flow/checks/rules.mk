@@ -8,7 +8,8 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 STA          = sta -no_init -exit
 SRAM_LIB     = $(SRAM_DIR)/lib/RM_IHPSG13_2P
 
-.PHONY: flat-timing flat-timing-fails flat-ir flat-ir-fails final-targets final-targets-fails
+.PHONY: flat-timing flat-timing-fails flat-ir flat-ir-fails final-targets final-targets-fails \
+        port-registers port-registers-fails
 
 # --------------------------------------------------------------
 # Flat timing
@@ -107,6 +108,46 @@ flat-ir-fails:
 	@echo "flat IR fails on twenty times the partition power, as it must"
 
 # --------------------------------------------------------------
+# Partition port registers
+# --------------------------------------------------------------
+# Each port register of the partition stays within PORT_BOUND of the
+# mean of its port registers at both corners, which leaves 0.10 ns of
+# the flat rule to the copies' clock arrivals at the top. The flat
+# timing session times the partition alone, and only its port register
+# verdict counts here, since sign-off times the rest.
+PORT_BOUND   ?= 0.20
+PORT_REPORTS ?= $(CHECKS_BUILD)/port_registers
+PORT_NETLIST ?= $(SIGNOFF_OUT)/raster_partition/layout/final.v
+PORT_SPEF    ?= $(SIGNOFF_OUT)/raster_partition/parasitics/CORNER.spef
+
+define port_session
+env FLAT_DESIGN=raster_partition FLAT_INSTANCES= FLAT_NETLISTS=$(PORT_NETLIST) \
+  FLAT_SPEF=$(subst CORNER,$(SIGNOFF_CORNER_$(1)),$(PORT_SPEF)) FLAT_BLOCK_SPEF= \
+  FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(2) \
+  FLAT_SKEW_LIMIT=$(PORT_BOUND) FLAT_DERATE=$(FLAT_DERATE) FLAT_REPORT=$(3)/func_$(1).txt \
+  $(STA) $(CHECKS_FLOW)/flat_timing.tcl > $(3)/func_$(1).log 2>&1
+endef
+PORT_VERDICT = port registers, insertion
+
+port-registers:
+	mkdir -p $(PORT_REPORTS)
+	status=0; \
+	$(foreach corner,$(FLAT_CORNERS), \
+	  $(call port_session,$(corner),$(PARTITION_FLOW)/func.sdc,$(PORT_REPORTS)) || true; \
+	  grep -E '^(pass|FAIL) +func +$(corner) +raster_partition: .*$(PORT_VERDICT)' $(PORT_REPORTS)/func_$(corner).log || \
+	    { echo "port registers at $(corner): no verdict"; status=1; }; \
+	  grep -qE '^pass +func +$(corner) +raster_partition: .*$(PORT_VERDICT)' $(PORT_REPORTS)/func_$(corner).log || status=1;) \
+	if [ $$status -ne 0 ]; then echo "PORT REGISTERS FAIL"; exit 1; fi; echo "PORT REGISTERS PASS"
+
+# One port register clocked 0.6 ns late must break the bound
+port-registers-fails:
+	mkdir -p $(CHECKS_BUILD)/faults/port_registers
+	! env PORT_FAULT_BASE_SDC=$(PARTITION_FLOW)/func.sdc \
+	  $(call port_session,slow,$(FLOW_DIR)/faults/late_port_register.sdc,$(CHECKS_BUILD)/faults/port_registers)
+	grep -E '^FAIL +func +slow +raster_partition: .*$(PORT_VERDICT)' $(CHECKS_BUILD)/faults/port_registers/func_slow.log
+	@echo "the port register bound fails on the late register, as it must"
+
+# --------------------------------------------------------------
 # Physical targets
 # --------------------------------------------------------------
 TARGET_TOP_DB       ?= $(BUILD_DIR)/rasterizer/final/final.odb
@@ -120,9 +161,12 @@ endef
 
 final-targets:
 	mkdir -p $(TARGET_REPORTS)
+	status=0; \
 	$(call targets_session,$(TARGET_TOP_DB),$(TARGET_REPORTS)) || \
-	  { grep -E '^(pass|FAIL|Error|FINAL)' $(TARGET_REPORTS)/final_targets.log; exit 1; }
-	cat $(TARGET_REPORTS)/final_targets.txt
+	  { grep -E '^(pass|FAIL|Error|FINAL)' $(TARGET_REPORTS)/final_targets.log; status=1; }; \
+	cat $(TARGET_REPORTS)/final_targets.txt; \
+	$(MAKE) --no-print-directory port-registers || status=1; \
+	exit $$status
 
 # A top copy with a partition moved east and a cell and a wire in the
 # keep-out must fail on all three

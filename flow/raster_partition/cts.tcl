@@ -110,39 +110,21 @@ estimate_parasitics -placement
 # Port register balance
 # --------------------------------------------------------------
 # Port budgets count from the mean clock arrival at the port
-# registers, and each must lie within 300 ps of it. Most of them sit
-# behind clock gates, while the BIST result registers hang on the
-# ungated tree about 0.5 ns earlier. A buffer on the clock pin of each
-# register that leads the mean by more than port_lead_ns moves it
-# towards the others, one buffer a round. Delay cells would do it in
-# fewer rounds, but their 280 ps output slew breaks the clock pin limit
-# of 150 ps.
-proc port_registers {} {
-  set registers {}
-  set inputs [get_ports -filter "direction == input"]
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path endpoint]
-    if {![get_property $pin is_port]} {
-      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  set outputs [get_ports -filter "direction == output"]
-  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100000] {
-    set pin [get_property $path startpoint]
-    if {![get_property $pin is_port]} {
-      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  set clock_pins {}
-  foreach name [dict keys $registers] {
-    lappend clock_pins {*}[get_pins -quiet $name/CLK]
-  }
-  return $clock_pins
-}
-
-set port_lead_ns 0.20
+# registers, and the partition holds each of them within 0.20 ns of
+# it, so that the copies stay within 0.30 ns of the mean of all copies
+# at the top. The ungated registers (BIST results, drain slice) lead,
+# and a few behind the engine and bank read gates trail, because the
+# tree builder pads every branch to its deepest gated tree and leaves
+# those sinks at the ends of the deepest one. Each round a register that
+# leads by more than port_bound_ns gets a sg13g2_buf_1 on its clock
+# pin. One that trails by more is moved, with any buffer of its own, to
+# the tree net above its leaf that brings it nearest the mean, staying
+# behind its own clock gate. Delay cells would take fewer rounds, but
+# their 280 ps output slew breaks the clock pin limit of 150 ps.
+set port_bound_ns 0.12
 set port_clock_pins [port_registers]
 set delay_count 0
+set move_count 0
 foreach round {1 2 3 4 5 6 7 8} {
   set total 0.0
   foreach pin $port_clock_pins {
@@ -150,14 +132,19 @@ foreach round {1 2 3 4 5 6 7 8} {
   }
   set mean [expr {$total / [llength $port_clock_pins]}]
   set early {}
+  set late {}
   foreach pin $port_clock_pins {
-    if {[get_property $pin arrival_max_rise] < $mean - $port_lead_ns} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $mean - $port_bound_ns} {
       lappend early $pin
+    } elseif {$arrival > $mean + $port_bound_ns} {
+      lappend late $pin
     }
   }
-  puts [format "port registers round %d: %d pins, mean arrival %.3f ns, %d early" \
-    $round [llength $port_clock_pins] $mean [llength $early]]
-  if {[llength $early] == 0} break
+  puts [format "port registers round %d: %d pins, mean arrival %.3f ns, %d early, %d late" \
+    $round [llength $port_clock_pins] $mean [llength $early] [llength $late]]
+  if {[llength $early] == 0 && [llength $late] == 0} break
+
   foreach pin $early {
     incr delay_count
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] sink_x sink_y
@@ -165,8 +152,16 @@ foreach round {1 2 3 4 5 6 7 8} {
       -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]] \
       -buffer_name port_clock_delay_$delay_count -net_name port_clock_$delay_count
   }
+
+  foreach pin $late {
+    set moved [lift_port_register $pin [get_property $pin arrival_max_rise] $mean far_clock]
+    if {$moved ne ""} {
+      incr move_count
+    }
+  }
   estimate_parasitics -placement
 }
+puts "port register balance: $delay_count delay buffers, $move_count moves"
 detailed_placement
 estimate_parasitics -placement
 

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] session.tcl]
 set ::clock_tree_built 1
-open_stage $build_dir/route.odb
+read_db $build_dir/route.odb
+source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # The smallest buffer is barred from here on. Repair strung it as a
@@ -30,6 +31,13 @@ if {$failed} {
 if {[regexp -line {^\[(WARNING|ERROR) STA-16(4[0-9]|5[0-8])\]} $log]} {
   error "$build_dir/route.spef does not match the netlist"
 }
+
+# The port budgets refer to the register nearest the mean arrival,
+# which the constraints pick when they are read, so they are read on
+# the extracted timing. Read before the extraction, they took a
+# register about 0.08 ns after the mean at the fast corner in run R25,
+# and the hold repair left drain_data[7] at 0.02 ns.
+read_sdc $partition_dir/func.sdc
 
 proc slack_summary {label} {
   set line $label
@@ -66,7 +74,44 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "register clock pins over $clock_slew_ns ns: [llength $slow_clock_pins]"
 
-set repair_needed [expr {[llength $slow_clock_pins] > 0 || \
+# --------------------------------------------------------------
+# Port register bound on the extraction
+# --------------------------------------------------------------
+# The tree stage balances on placement estimates, which read the long
+# trunk wires slower than they route and the delay buffers about
+# right. Once routed, the BIST result registers that it had delayed
+# trailed the mean by up to 0.26 ns at the slow corner (run R25),
+# against a bound of 0.20 ns. Each port register more than 0.12 ns from
+# the mean at the slow corner, its latency taken midway as sign-off
+# takes it, is corrected once here: a trailing register with a delay
+# buffer of its own loses the last one, another trailing register moves
+# up its tree, and a leading one gets a sg13g2_buf_2 beside its pin.
+proc slow_latency {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $found clk_smp slow]]
+}
+set port_bound_ns 0.12
+set edited_clock_nets {}
+set port_clock_pins [port_registers]
+set total 0.0
+foreach pin $port_clock_pins {
+  set total [expr {$total + [slow_latency $pin]}]
+}
+set port_mean [expr {$total / [llength $port_clock_pins]}]
+set port_late {}
+set port_early {}
+foreach pin $port_clock_pins {
+  set offset [expr {[slow_latency $pin] - $port_mean}]
+  if {$offset > $port_bound_ns} {
+    lappend port_late $pin $offset
+  } elseif {$offset < -$port_bound_ns} {
+    lappend port_early $pin $offset
+  }
+}
+puts [format "port registers on the extraction: %d pins, mean %.3f ns at the slow corner, %d early, %d late" \
+  [llength $port_clock_pins] $port_mean [expr {[llength $port_early] / 2}] [expr {[llength $port_late] / 2}]]
+
+set repair_needed [expr {[llength $slow_clock_pins] > 0 || [llength $port_late] > 0 || [llength $port_early] > 0 || \
                          [worst_slack -corner fast -min] < $hold_margin_ns || \
                          [worst_slack -corner slow -min] < $hold_margin_ns || \
                          [worst_slack -corner slow -max] < $setup_margin_ns || \
@@ -91,6 +136,58 @@ if {$repair_needed} {
       -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]] \
       -buffer_name eco1_clock_buffer_${clock_count}_ -net_name eco1_clock_net_${clock_count}_
   }
+
+  set port_count 0
+  foreach {pin offset} $port_late {
+    set iterm [sta::sta_to_db_pin $pin]
+    set chain {}
+    set net [$iterm getNet]
+    while {[llength [$net getITerms]] == 2} {
+      set buffer [[$net getFirstOutput] getInst]
+      if {![string match port_clock_delay_* [$buffer getName]]} break
+      lappend chain $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    if {[llength $chain]} {
+      set arrival [get_property $pin arrival_max_rise]
+      set keep 0
+      set best $offset
+      foreach buffer $chain {
+        set candidate [expr {$offset - ($arrival - [get_property [get_pins [$buffer getName]/A] arrival_max_rise])}]
+        if {abs($candidate) < abs($best)} {
+          set keep [expr {[lsearch -exact $chain $buffer] + 1}]
+          set best $candidate
+        }
+      }
+      if {$keep > 0} {
+        incr port_count
+        set removed [lrange $chain 0 [expr {$keep - 1}]]
+        set upstream [[[lindex $removed end] findITerm A] getNet]
+        puts [format "port register %s: %d delay buffers removed, expected %+.3f ns from the mean" \
+          [get_full_name $pin] $keep $best]
+        lappend edited_clock_nets [$upstream getName]
+        $iterm disconnect
+        foreach buffer $removed {
+          set output [[$buffer findITerm X] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+        }
+        $iterm connect $upstream
+      }
+      continue
+    }
+    if {[lift_port_register $pin [expr {$port_mean + $offset}] $port_mean eco1_far_clock] ne ""} {
+      incr port_count
+    }
+  }
+  foreach {pin offset} $port_early {
+    incr port_count
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] sink_x sink_y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]] \
+      -buffer_name eco1_port_delay_${port_count}_ -net_name eco1_port_delay_net_${port_count}_
+  }
+  puts "port register corrections: $port_count"
 
   unset_case_analysis [get_ports scan_en]
 
@@ -134,6 +231,12 @@ if {$repair_needed} {
           dict set touched [$net getName] $net
         }
       }
+    }
+  }
+  foreach name $edited_clock_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   puts "eco: [dict size $touched] nets to route again"

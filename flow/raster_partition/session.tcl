@@ -61,3 +61,89 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment Metal5    0.15
   set_global_routing_layer_adjustment TopMetal1 0.15
 }
+
+# --------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------
+# The clock pins of the registers behind the input ports and ahead of
+# the output ports
+proc port_registers {} {
+  set registers {}
+  set inputs [get_ports -filter "direction == input"]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set outputs [get_ports -filter "direction == output"]
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100000] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set clock_pins {}
+  foreach name [dict keys $registers] {
+    lappend clock_pins {*}[get_pins -quiet $name/CLK]
+  }
+  return $clock_pins
+}
+
+proc output_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# A trailing port register is moved, with the buffers that drive only
+# it, to the tree net above its leaf that brings it nearest the mean,
+# never past its clock gate. A register that lands over 150 um from
+# the net's driver gets a buffer beside it. The result is the expected
+# offset from the mean, or empty where no net is nearer.
+proc lift_port_register {pin arrival mean buffer_prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mover [sta::sta_to_db_pin $pin]
+  while {[llength [[$mover getNet] getITerms]] == 2} {
+    set input [[[[$mover getNet] getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set mover $input
+  }
+  set leaf_driver [[$mover getNet] getFirstOutput]
+  if {$leaf_driver eq "NULL"} {
+    return ""
+  }
+  set leaf_arrival [output_arrival $leaf_driver]
+  set chosen NULL
+  set best [expr {$arrival - $mean}]
+  set buffer_input [[$leaf_driver getInst] findITerm A]
+  while {$buffer_input ne "NULL"} {
+    set net [$buffer_input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set offset [expr {$arrival - ($leaf_arrival - [output_arrival $driver]) - $mean}]
+    if {abs($offset) < abs($best) && [llength [$net getITerms]] < 8} {
+      set chosen $net
+      set best $offset
+    }
+    set buffer_input [[$driver getInst] findITerm A]
+  }
+  if {$chosen eq "NULL"} {
+    puts "port register [get_full_name $pin]: no earlier tree net behind its gate"
+    return ""
+  }
+  puts [format "port register %s moved from %s to %s, expected %+.3f ns from the mean" \
+    [get_full_name $pin] [[$mover getNet] getName] [$chosen getName] $best]
+  lappend ::edited_clock_nets [[$mover getNet] getName] [$chosen getName]
+  $mover disconnect
+  $mover connect $chosen
+  lassign [[$chosen getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [$mover getAvgXY] found sink_x sink_y
+  if {[$mover getMTerm] eq [[sta::sta_to_db_pin $pin] getMTerm] && \
+      abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > 150 * $dbu} {
+    set name [string map {/ _ . _ [ _ ] _ $ _} [get_full_name $pin]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]] \
+      -buffer_name ${buffer_prefix}_buffer_${name}_ -net_name ${buffer_prefix}_${name}_
+  }
+  return $best
+}

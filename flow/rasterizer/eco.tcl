@@ -329,6 +329,59 @@ foreach pin $slow_clock_pins {
 unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 repair_design -slew_margin 30 -cap_margin 30
 finish_step design
+
+# repair_design plans its repeaters on the Steiner tree of a net's
+# pins, so a routed net that detours far beyond it still reads short
+# to it, and a driver without a larger size is left over the limit. In
+# run R24 sg13g2_nand4_1 _15172_ drove 897 um of wire to loads within
+# 213 um of it after the first round's reroute (3.107 ns at the slow
+# corner), and the second round left it. Every net still over its slew
+# or capacitance limit on the extraction gets a sg13g2_buf_4 beside
+# its driver for all its loads.
+proc limit_violator_nets {} {
+  set nets {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![string match "*(VIOLATED)*" $line]} continue
+      if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        puts "limit check at $corner, not a cell pin: $line"
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "limit check names an unknown pin: $line"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+set drive_count 0
+foreach name [limit_violator_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $loads]} continue
+  incr drive_count
+  lassign [$driver getAvgXY] found driver_x driver_y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name ${prefix}_drive_buffer_${drive_count}_ -net_name ${prefix}_drive_net_${drive_count}_
+  puts "net $name over its limit: buffer beside [[$driver getInst] getName] for [llength $loads] loads"
+}
+puts "nets over their limit after repair_design: $drive_count"
 repair_timing -setup -setup_margin $setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal
 finish_step setup_func
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
