@@ -573,7 +573,12 @@ moved, with any buffer of its own, to the net above its leaf that brings
 it nearest the mean, never past its own clock gate, and a buffer is placed
 beside it where that net's driver lies over 150 um away. A delay cell
 would need fewer rounds, but its output slew of about 280 ps at the
-typical corner breaks the clock pin limit of 150 ps.
+typical corner breaks the clock pin limit of 150 ps. Placement
+estimates read the long trunk wires slower than they route, while the
+delay buffers keep their delay, so the ``eco`` stage corrects every port
+register that lies over 0.12 ns from the mean on the extraction once
+more, and removes delay buffers from a register that they have made
+late.
 
 Clock nets are routed on Metal3 to Metal5. On the lower layers the global
 router detoured leaf nets in the crowded band between the banks (0.22 pF

@@ -188,8 +188,44 @@ while {[check_antennas] > 0 && $round < 3} {
 }
 check_antennas -report_file $report_dir/route_antennas.txt
 set drc_file [open $drc_report]
-set markers [regexp -all {violation type} [read $drc_file]]
+set drc_text [read $drc_file]
 close $drc_file
+set markers [regexp -all {violation type} $drc_text]
+
+# The router can leave a few signal shorts on Metal5 in the crowded
+# band over the capture RAMs after its last iteration (two in run R26,
+# between three nets). The signal nets named in the report lose their
+# wires and are routed again on fresh guides, twice at most.
+set reroute_round 0
+while {$markers > 0 && $reroute_round < 2} {
+  incr reroute_round
+  set names {}
+  foreach {match name} [regexp -all -inline {net:([^ \t\n]+)} $drc_text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set names [$net getName] $net
+    }
+  }
+  puts "route: $markers violations, [dict size $names] nets routed again (round $reroute_round)"
+  if {![dict size $names]} break
+  global_route -start_incremental
+  dict for {name net} $names {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route \
+    -output_drc            $drc_report \
+    -verbose               1
+  set drc_file [open $drc_report]
+  set drc_text [read $drc_file]
+  close $drc_file
+  set markers [regexp -all {violation type} $drc_text]
+}
 if {$markers > 0} {
   write_db $build_dir/route_violations.odb
   error "detailed routing left $markers violations, see $drc_report"
