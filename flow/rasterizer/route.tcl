@@ -195,7 +195,8 @@ set markers [regexp -all {violation type} $drc_text]
 # The router can leave a few signal shorts on Metal5 in the crowded
 # band over the capture RAMs after its last iteration (two in run R26,
 # between three nets). The signal nets named in the report lose their
-# wires and are routed again on fresh guides, twice at most.
+# wires and are routed again, twice at most. What is left goes to
+# reroute.tcl with the database written below.
 set reroute_round 0
 while {$markers > 0 && $reroute_round < 2} {
   incr reroute_round

@@ -50,10 +50,15 @@ top-cts: top-place
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log'
 
+# Violations that the routing session leaves are routed again in a
+# session of their own (reroute.tcl), from the database it writes
 top-route: top-cts
-	$(STAGE) $(TOP_BUILD)/route.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl \
+	$(STAGE) $(TOP_BUILD)/route.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/reroute.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
-	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log'
+	  bash -o pipefail -c 'rm -f $(TOP_BUILD)/route_violations.odb; \
+	    $(OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log || \
+	    { test -f $(TOP_BUILD)/route_violations.odb && \
+	      $(OPENROAD) $(TOP_FLOW)/reroute.tcl 2>&1 | tee -a $(TOP_BUILD)/route.log; }'
 
 # A tree database stripped of the keep-out obstructions must stop the
 # routing stage, and the real one must pass its check
