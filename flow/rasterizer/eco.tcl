@@ -354,10 +354,11 @@ proc limit_violator_nets {} {
       if {$pin eq ""} {
         error "limit check names an unknown pin: $line"
       }
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [get_full_name $net] 1
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "limit check names a pin without a net: $line"
       }
+      dict set nets [[$iterm getNet] getName] 1
     }
   }
   return [dict keys $nets]
