@@ -38,7 +38,7 @@ on RTL still has to be repeated on the final netlist.
        8 (section 2.2).
      - runs ``workload``, ``n8`` and ``n2n4``
      - passed on RTL in R1 (64.03, 128.06, 256.03 and 512.0 cycles); on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 2
      - The forward covered only words still inside the pipeline. With N = 2
        and rows 60, 64, 60 the stripes 7, 8, 7, 8 read one word again two
@@ -51,7 +51,7 @@ on RTL still has to be repeated on the final netlist.
        match wins (section 3.2).
      - run ``hazards``, one word at each distance from 1 to 3 with gaps
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 3
      - Two zero-wait AHB writes 20 ns apart to a ``clk_smp`` register
        changed the holding register while the synchronizer sampled it, so
@@ -63,7 +63,7 @@ on RTL still has to be repeated on the final netlist.
        minimum reset lengths cover it (interface, sections 5 and 6.1).
      - runs ``ahb`` and ``resets``
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 4
      - TopMetal2 runs east to west and the taps lie on the north and south
        edges, so current reaches the middle of the die on the partition
@@ -81,7 +81,7 @@ on RTL still has to be repeated on the final netlist.
        analysis of the routed die 0.646% (VDD) and 0.607% (VSS) at 1.25
        times the virus power (R11); flat analysis of the routed die from a clean checkout 0.581%
        (VDD) and 0.663% (VSS) (R18); 0.573% (VDD) and 0.659% (VSS) in the
-       release run (R22); 0.584% (VDD) and 0.661% (VSS) in R24
+       release run (R22); 0.584% (VDD) and 0.661% (VSS) in R24, 0.584% and 0.659% in R27
    * - 5
      - With ``readout_ready`` low for one cycle in mid-drain, eight or nine
        counters per lane were in flight with room for two, and those
@@ -92,7 +92,7 @@ on RTL still has to be repeated on the final netlist.
        has room for all words in flight (section 3.3).
      - run ``backpressure``
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 6
      - A stripe still in flight when a drain started was read by the drain
        before its increment landed, and the clear and the increment raced
@@ -104,7 +104,7 @@ on RTL still has to be repeated on the final netlist.
      - run ``hazards``, a stripe in flight on the first and on the last
        drained word
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 7
      - The macro forbids any access one cycle before and after a change of
        its BIST enable. BIST entered during full-rate capture made the
@@ -116,7 +116,7 @@ on RTL still has to be repeated on the final netlist.
        change, also on a TAP reset (interface, section 7.2).
      - run ``bist``
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 8
      - The raster held no defined value after power-up, after
        ``rst_smp_n`` (a reset in mid-drain left half of it cleared) and
@@ -130,7 +130,7 @@ on RTL still has to be repeated on the final netlist.
        with a reset in mid-drain and a full readout
      - passed on RTL in R1; partition gate-level 24 of 24 in R5; top
        synthesized netlist passed in R7, final netlist open; final netlists of both levels, gate-level runs from four starts
-       passed in R18, R22 and R24
+       passed in R18, R22, R24 and R27
    * - 9
      - A budget of 66 cycles a record at N = 1 allowed a bubble of two
        cycles per record against the required 64N.
@@ -140,7 +140,7 @@ on RTL still has to be repeated on the final netlist.
      - runs ``workload`` and ``n8`` against the goals of 64.5 and 512.5
        cycles
      - passed on RTL in R1 (64.03 and 512.0 cycles); on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 10
      - Channel ``C`` carried the input groups of three partitions, 3 x 41 =
        123 signals against about 128 usable tracks.
@@ -153,7 +153,7 @@ on RTL still has to be repeated on the final netlist.
        the east end of ``C``; no overflow in R8 with upright RAMs; routed
        in R11 without overflow, with five Metal5 shorts over a capture RAM
        that the ECO stage left; routed from a clean checkout with no overflow and no router
-       violation in R18, R22 and R24
+       violation in R18, R22, R24 and R27
    * - 11
      - A partition had a single BIST fail flag, so a failing bank could not
        be named, although a flag per macro was promised.
@@ -162,7 +162,7 @@ on RTL still has to be repeated on the final netlist.
        through the TAP (interface, section 7).
      - run ``bist_fault``
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - 12
      - ``u_partition0`` faces ``u_partition2`` and ``u_partition3`` at two
        different offsets, so a strap pitch fitted to one left about 40% of
@@ -171,7 +171,7 @@ on RTL still has to be repeated on the final netlist.
      - The TopMetal1 pitch of 20 um divides both the slot width and the
        partition width plus 40 um (section 8.3).
      - floorplan check in CI, strap alignment across ``C``
-     - passed in R1 (floorplan check; 166 bridges per rail); final targets of the clean runs passed in R18 and R22, and in R24
+     - passed in R1 (floorplan check; 166 bridges per rail); final targets of the clean runs passed in R18, R22 and R27, and in R24
    * - S1
      - ``SPC`` was changed while a captured record waited to be drawn, and
        the record was drawn with the new N, which put its segments in the
@@ -181,7 +181,7 @@ on RTL still has to be repeated on the final netlist.
        (interface, section 3.2).
      - run ``hazards``
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - S2
      - A reset of ``clk_smp`` alone returned the configuration on that side
        to its reset values, while the AHB registers still showed the
@@ -193,7 +193,7 @@ on RTL still has to be repeated on the final netlist.
        cancelled and flagged in ``STATUS.CANCELLED`` (interface, section 5).
      - run ``resets``
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - S3
      - After a BIST run the capture halves still held data from before
        entry, and that data was drawn into the raster as a waveform.
@@ -202,7 +202,7 @@ on RTL still has to be repeated on the final netlist.
        on exit, so both halves are empty (section 2.4).
      - run ``bist``
      - passed on RTL in R1; on the final netlists of both levels, gate-level runs from four
-       starts passed in R18, R22 and R24
+       starts passed in R18, R22, R24 and R27
    * - S4
      - The scan capture cycle was not timed. With ``test_mode`` = 1 and
        ``scan_en`` = 0, ``tck`` clocks the flops of all three former
@@ -214,7 +214,7 @@ on RTL still has to be repeated on the final netlist.
        three clocks in test mode to within 0.4 ns of each other (R6);
        slack open until the top is routed; in R18 the test modes' setup passes, and one scan input misses
        hold by 0.012 ns (a second ECO round, R19, ends at +0.080 ns); in R22 setup and hold pass in
-       ``shift`` and ``capture`` at every corner (hold +0.072 ns); in R24 likewise (hold +0.059 ns)
+       ``shift`` and ``capture`` at every corner (hold +0.072 ns); in R24 likewise (hold +0.059 ns), and in R27 (hold +0.070 ns)
    * - S5
      - A ``DRAIN`` command that met a partition busy with its clear sweep,
        BIST or a drain was lost, or hung the readout.
@@ -255,7 +255,7 @@ findings of that review are given in the following table.
      - met in R11: at every corner the only hold miss of the functional
        mode is one merge scan path, and no capture RAM pin misses; in R18 no capture RAM pin misses, and one scan input of the
        readout merge misses hold by 0.012 ns (R19: +0.080 ns after a second
-       ECO round); in R22 hold passes at every corner (+0.072 ns); in R24 too (+0.059 ns)
+       ECO round); in R22 hold passes at every corner (+0.072 ns); in R24 too (+0.059 ns), and in R27 (+0.070 ns)
    * - U2
      - Section 9.4 named the run from the slot to ``u_partition1`` as the
        longest. ``cfg_busy`` of ``u_partition2`` runs about 5.3 mm to the merge
@@ -269,7 +269,7 @@ findings of that review are given in the following table.
        ``readout_ready`` paths, and the long ``cfg_busy`` and
        ``cfg_drain_start`` runs pass; in R18 the readout_ready paths are met, and the setup misses
        (-0.100 ns, three endpoints) are in the segment dispatch; in R22 setup
-       passes (+0.123 ns); in R24 setup passes (+0.064 ns)
+       passes (+0.123 ns); in R24 setup passes (+0.064 ns), and in R27 (+0.144 ns)
    * - U3
      - A constant readout pin pitch of 1.2 um is off the 0.42 um track grid,
        and three tracks (1.26 um) for 33 pins need 40.3 um, more than the
@@ -279,7 +279,7 @@ findings of that review are given in the following table.
        placement already does (section 7.4).
      - floorplan check in CI, pin sides; routing of the top
      - passed in R11 (floorplan check in CI, and no router violation at
-       the mouth of ``C``); no router violation in R18, R22 and R24
+       the mouth of ``C``); no router violation in R18, R22, R24 and R27
    * - U4
      - Section 8.1 said that the SRAM supply pins run upright. Turned by
        R90 or MXR90, the capture RAMs' Metal4 supply pins run east to west,
@@ -288,4 +288,4 @@ findings of that review are given in the following table.
      - Section 8.1 is corrected. The upright TopMetal1 straps land on the
        pins through via stacks, and ``VDDARRAY!`` joins ``VDD``.
      - sign-off ``grid`` and ``ir`` of the top
-     - passed in R11 (sign-off ``grid`` and ``ir``, whole run); passed in R18 and R22 from a clean checkout, and in R24
+     - passed in R11 (sign-off ``grid`` and ``ir``, whole run); passed in R18, R22 and R27 from a clean checkout, and in R24

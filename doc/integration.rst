@@ -15,9 +15,7 @@ The rasterizer is delivered as a hardened top level, ``rasterizer``, of
 and the ports are given in "Carnedd-RAW rasterizer: interface". This
 document gives what the chip needs to place, supply, time and test the
 block. Figures name the run that gave them. The views come from the
-final databases of run R24, which is not signed off: the top misses the
-slow-corner slew limit on four pins, and flat timing misses the balance
-of the partitions' port registers (section 9).
+final databases of run R27, which signed off both levels (release 1.3).
 
 The views are built by ``make handoff`` into ``build/handoff``, from the
 final databases and the sign-off runs that read them. They are listed in
@@ -80,14 +78,15 @@ The block has three clocks: ``clk_smp`` at 100 MHz, ``hclk`` at 50 MHz and
 ``tck`` at 20 MHz. In scan shift and capture ``tck`` clocks every register
 through the clock muxes. Each clock's tree is built inside the block, and
 the port budgets above are referred to the mean arrival at the port
-registers, so the chip sees an ideal clock at the pin. In run R24 the mean
+registers, so the chip sees an ideal clock at the pin. In run R27 the mean
 ``clk_smp`` arrival at the top's port registers, as sign-off counts it, is
-4.94 ns at the slow corner, 3.04 ns at the typical and 1.97 ns at the fast
-one, and no port register lies more than 0.260 ns from it (limit 0.5 ns).
-Inside a partition the mean arrival is 2.97 ns at the slow corner, with
-its port registers within 0.382 ns. Flat, the port registers of the four
-copies lie up to 0.495 ns from the mean of all copies at the slow corner,
-over the limit of 0.30 ns, and within 0.210 ns at the fast corner.
+4.67 ns at the slow corner, 2.87 ns at the typical and 1.87 ns at the fast
+one, and no port register lies more than 0.330 ns from it (limit 0.5 ns).
+Inside a partition the mean arrival of all registers is 2.79 ns at the
+slow corner, and its port registers lie within 0.122 ns of their own mean
+(0.054 ns at the fast corner). Flat, the port registers of the four copies
+lie within 0.160 ns of the mean of all copies at the slow corner and
+within 0.085 ns at the fast corner (limit 0.30 ns).
 
 4 Resets
 ========
@@ -128,8 +127,8 @@ All 20 macros are tested through the TAP with the ``MBIST`` instruction
 register with ``ENABLE`` = 1, then with ``ENABLE`` = 1 and ``START`` = 1,
 and read the register until ``DONE`` = 1. Bits 7:4 give the capture RAMs
 and bits 23:8 the banks. A march takes 10,240 ``clk_smp`` cycles on the
-banks and 2,560 on the capture RAMs. On the final netlists of run R22, as
-on those of R11 and R12, the time from the ``MBIST`` instruction to
+banks and 2,560 on the capture RAMs. On the final netlists of run R27, as
+on those of R11, R12 and R22, the time from the ``MBIST`` instruction to
 ``DONE`` read through the TAP was 108.9 us, and a stuck bit planted in one
 bank and one capture RAM set exactly those two flags (``make bist-final``,
 ``make bist-final-fault``).
@@ -145,36 +144,30 @@ of cells and of every layer below TopMetal2 for the process monitor.
 
 The static IR-drop limit of 2% per rail at 1.25 times the power of the
 power virus is shared as 0.5% for a partition and 1.5% for the top
-(specification, section 8.4). In run R24 a partition drops at most 0.016%
+(specification, section 8.4). In run R27 a partition drops at most 0.016%
 and the top 0.111% on their own pins at virus power. Flat, from the five
-taps of each rail and at 1.25 times virus power, the worst drop is 7.00 mV
-(0.584%, VDD) and 7.93 mV (0.661%, VSS), both in the top's own cells. The
-virus power is 152.7 mW for the top with its macros and 32.5 mW for each
+taps of each rail and at 1.25 times virus power, the worst drop is 7.01 mV
+(0.584%, VDD) and 7.91 mV (0.659%, VSS), both in the top's own cells. The
+virus power is 152.5 mW for the top with its macros and 32.5 mW for each
 partition. Maps of each rail are in ``runs/images``.
 
 8 Figures
 =========
 
-The figures of the delivered databases are those of run R24
-(``runs/r23-release.rst``), and the README lists each target with its
-figure. The partition gives SIGNOFF PASS there and the top SIGNOFF FAIL
-on ``electrical`` alone. The top's setup is +0.064 ns and its hold
-+0.059 ns, and flat setup and hold pass in every mode.
+The figures of the delivered databases are those of run R27
+(``runs/r25-release.rst``), and the README lists each target with its
+figure. Both levels give SIGNOFF PASS there. The top's setup is +0.144 ns
+and its hold +0.070 ns, and flat setup and hold pass in every mode
+(+0.144 and +0.046 ns).
 
 9 Known limitations
 ===================
 
 The open items of ``signoff/pending`` come first:
 
-* Four pins of the top exceed the slow-corner slew limit (3.107 ns against
-  2.507 ns), behind a weak gate that drives an ECO repeater.
-* The port registers of the partition copies stand up to 0.495 ns from
-  their mean at the slow corner, against 0.30 ns, because each
-  partition's own port registers spread over 0.45 ns.
 * The top's first ECO round reroutes about 800 nets, and its mode changes
-  read the extraction again onto the edited netlist.
-* No clean-checkout run of the flow at the delivered commit has been
-  made.
+  read the extraction again onto the edited netlist. Neither shows in the
+  delivered views.
 
 The other limitations are these:
 

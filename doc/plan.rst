@@ -1064,16 +1064,16 @@ repair buffers, the ties and the antenna diodes, and leaves the macros
 and, at the top, the partitions out. The flat count takes the partition
 four times.
 
-.. table:: Cell counts of run R23
+.. table:: Cell counts of run R27
 
    =================== ========== ========== ======== ============ ==============
    Level               Synthesis  Logic      Placed   Tie cells    Placed, ties
                                                                    aside
    =================== ========== ========== ======== ============ ==============
-   partition           8,263      7,622      10,663   383          10,280
-   top, own cells      15,212     14,199     19,807   528          19,279
-   unique              23,475     21,821     30,470   911          29,559
-   flat, four copies   48,264     44,687     62,459   2,060        60,399
+   partition           8,263      7,622      10,656   383          10,273
+   top, own cells      15,212     14,199     19,815   528          19,287
+   unique              23,475     21,821     30,471   911          29,560
+   flat, four copies   48,264     44,687     62,439   2,060        60,379
    =================== ========== ========== ======== ============ ==============
 
 The plan's 28,000 unique cells (14,000 in each level) compare with the

@@ -3,72 +3,69 @@
 .. ==============================================================
 
 =======================================
-Carnedd-RAW rasterizer: release 1.2
+Carnedd-RAW rasterizer: release 1.3
 =======================================
 
 1 Runs
 ======
 
-Release 1.2 comes from runs R23 and R24. R23 was one ``make signoff
-NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record`` on a clean checkout of
-commit ``9d50b4b`` with an empty ``build/``. Its partition was signed off,
-and its top missed setup by 0.095 ns after the ECO, so the run was stopped
-in the top's sign-off. R24 is the same command at commit ``32a6754``,
-which changes only the top's ECO, in R23's checkout and build. The stage
-keys found every stage up to the top's routing current, and R24 rebuilt
-the top from its ECO on, ran both whole sign-off runs and the project's
-own checks again and built the hand-off views (``make handoff`` is one of
-its steps). It took 80 minutes on 15 cores. No run of
-``32a6754`` on a clean checkout has been made, and ``signoff/pending``
-says so. The record is ``runs/r23-release.rst``.
+Release 1.3 comes from run R27: one ``make signoff NUM_CORES=12
+SIGNOFF_J=4 SIGNOFF_RECORD=--record`` on a clean checkout of commit
+``bd42bc9`` with an empty ``build/``, which rebuilds both levels from
+synthesis to GDS, runs both whole sign-off runs and the project's own
+checks, and builds the hand-off views (``make handoff`` is one of its
+steps). Every change was first built in the trial run R26, through the
+routed top, both whole sign-off runs, flat timing, flat IR and the final
+targets. The commits after ``bd42bc9`` change documents, the run records,
+``signoff/pending`` and ``runs/signoff.csv`` as R27 wrote it, and no file
+that a flow stage reads. The record is ``runs/r25-release.rst``.
 
 2 Verdicts
 ==========
 
-The verdicts of R24 are given in the following table.
+Both levels are signed off. The verdicts of R27 are given in the
+following table.
 
-.. table:: Verdicts of run R24
+.. table:: Verdicts of run R27
 
    ======================= ===================================================
    Level or check          Verdict
    ======================= ===================================================
    ``raster_partition``    SIGNOFF PASS, 29 checks passed
-   ``rasterizer``          SIGNOFF FAIL on ``electrical`` (four pins over the
-                           slow-corner slew limit, worst 3.107 ns against
-                           2.507 ns), 29 checks passed
-   flat timing             FAIL: setup +0.064 ns and hold +0.052 ns pass in
-                           every mode, and the copies' port registers stand
-                           up to 0.495 ns from their mean at the slow corner
-                           (limit 0.30)
-   flat IR                 PASS, 0.584% (VDD) and 0.661% (VSS) at 1.25 times
+   ``rasterizer``          SIGNOFF PASS, 30 checks passed
+   flat timing             PASS: setup +0.144 ns and hold +0.046 ns in every
+                           mode, the copies' port registers at most 0.160 ns
+                           from their mean (limit 0.30)
+   flat IR                 PASS, 0.584% (VDD) and 0.659% (VSS) at 1.25 times
                            virus power, limit 2%
-   final targets           PASS
+   final targets           PASS, the partition's port registers at most
+                           0.122 ns from their mean (limit 0.20)
    scan shift, final       PASS, partition 2 of 2 chains, top 8 of 8
    four-state simulation   PASS, 15 of 15
    hand-off views          built and read back, SDC check 14 of 14 cases
    ======================= ===================================================
 
-Release 1.2 is therefore not signed off, and release 1.1 (run R22) stays
-the last signed-off release.
-
-3 Changes from release 1.1
+3 Changes from release 1.2
 ==========================
 
-* Each SDC is delivered per mode and corner in a form that plain OpenSTA
-  reads with the hand-off netlist and Liberty alone, and ``make handoff``
-  checks it against the sign-off SDC (the same unconstrained set, worst
-  setup and hold within 1 ps).
-* Tie cells are shared among up to eight pins within 40 um, at both
-  levels: 383 ties in the partition and 528 at the top, against 2,452 and
-  3,106.
-* Both abstracts state the antenna areas of their pins, and the top's
-  sign-off checks the nets that end on partition inputs.
-* The top's clock tree is balanced to the midway latency that sign-off
-  counts.
-* The ECO names every new cell and net with its round and step, and every
-  SPEF read outside the ECO's mode changes stops on a reader message.
-* The testbench checks the ``hresetn`` entry with all three resets
-  released together, through ``STATUS`` reads on the first ``hclk`` edges.
+* The partition holds its port registers within 0.20 ns of their mean at
+  both corners. The tree stage moves a trailing port register up its own
+  gated tree as well as delaying a leading one, and the ``eco`` stage
+  corrects both once more on the extraction and reads its constraints
+  after it. ``make final-targets`` judges the bound.
+* Each top ECO round buffers the driver of every net that
+  ``repair_design`` leaves over its slew or capacitance limit on the
+  extraction (a ``sg13g2_nand4_1`` on a detoured net in R24).
+* The top's routing stage routes the nets of its last router violations
+  again, and a session of its own (``reroute.tcl``) clears what is left.
+* The ECO keeps reading the extraction at its mode changes. An estimate
+  scaled to the extraction was tried and lost setup once routed (record,
+  section 4).
+
+Release 1.2 changed the hand-off SDC (one per mode and corner, checked
+against the sign-off SDC), shared the tie cells, put the antenna areas
+into both abstracts, balanced the top's tree to the midway latency and
+named every ECO cell and net by round and step. All of these stay.
 
 4 Delivered
 ===========
@@ -82,28 +79,28 @@ by 1.12 and 0.88), the SDC of each mode (``func``, ``shift``, ``capture``,
 ``mbist``) at the slow and the fast corner and a copy of each mode's
 sign-off SDC, the SDC check, the IR maps of both rails and a manifest with
 the run, commit and checksum of every file. The views are generated and
-not committed, and R24 built them. The integration notes are
+not committed, and R27 built them. The integration notes are
 "Carnedd-RAW rasterizer: integration".
 
 5 Open items
 ============
 
-Three items stand in ``signoff/pending``:
+Two items stand in ``signoff/pending``:
 
 * the top's first ECO round reroutes about 800 nets and ends below its
   hold margin once routed, so a second round is needed;
 * the ECO's mode changes read the extraction again onto the edited
-  netlist, and the SPEF reader warns of the moved pins there;
-* no clean-checkout run of ``32a6754`` has been made.
+  netlist, and the SPEF reader warns of the moved pins there.
 
 Further limitations are listed in the integration notes, section 9: the
 top's sign-off DRC needs about 100 GB of memory and swap at
 ``SIGNOFF_J=4``, and the virus captures at about half rate with short
 carries.
 
-The memory BIST of all 20 macros through the TAP passed on R24's final
-netlists after the run (``make bist-final``, 108.9 us from the ``MBIST``
-instruction to ``DONE``), and the two planted faults set exactly their two
-flags, capture RAM 2 and partition 2 bank 1 (``make bist-final-fault``;
-``make bist-final-fails`` failed as it must). ``make handoff-fails`` passed
-on R24's build.
+The memory BIST of all 20 macros through the TAP passed on R27's final
+netlists, run on its build beside its last steps (``make bist-final``,
+108.9 us from the ``MBIST`` instruction to ``DONE``), and the two planted
+faults set exactly their two flags, capture RAM 2 and partition 2 bank 1
+(``make bist-final-fault``; ``make bist-final-fails`` failed as it must).
+``make handoff-fails`` and ``make port-registers-fails`` passed on R27's
+build.

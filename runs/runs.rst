@@ -269,14 +269,60 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - 0
      - 386,115
+   * - R25
+     - raster_partition
+     - R24's placement, new tree and eco stages, final stage
+     - +0.394
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - -
+   * - R26
+     - raster_partition
+     - trial, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 219,711
+   * - R26
+     - rasterizer
+     - trial, SIGNOFF PASS
+     - +0.144
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 386,239
+   * - R27
+     - raster_partition
+     - clean run, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 219,711
+   * - R27
+     - rasterizer
+     - clean run, SIGNOFF PASS
+     - +0.144
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 386,239
 
-R5, R9, R11, R12, R15, R16, R18, R20, R21, R22, R24 and R23's partition figures come from the sign-off command's own extraction,
+R5, R9, R11, R12, R15, R16, R18, R20, R21, R22, R24, R26, R27 and R23's partition figures come from the sign-off command's own extraction,
+R25's from the flow's final stage,
 R23's top figures from the flow's final stage,
 R17's and R19's from the flow's final stage on parasitics scaled as sign-off's (R16's hold
 figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
-``runs/signoff.csv`` holds the main figures of both levels as R24's
+``runs/signoff.csv`` holds the main figures of both levels as R27's
 ``signoff run --record`` wrote them. R6 and R8 figures are
 from the clock-tree stage on estimated parasitics.
 
@@ -301,6 +347,8 @@ Records:
   R20's top (R21) and the release run of release 1.1 (R22).
 * ``r23-release.rst``: the changes of release 1.2, the clean run R23 and
   its continuation R24.
+* ``r25-release.rst``: the causes of R24's misses and the trials of R25,
+  the trial build R26 and the release run of release 1.3 (R27).
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

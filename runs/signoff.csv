@@ -6,19 +6,19 @@ raster_partition,bench_record_cycles_n4,256.031
 raster_partition,bench_record_cycles_n8,512
 raster_partition,bench_virus_from_ns,14523
 raster_partition,bench_virus_to_ns,54520
-raster_partition,cell_area_um2,220079
+raster_partition,cell_area_um2,219711
 raster_partition,core_area_um2,2.42704e+06
 raster_partition,die_area_um2,2.4449e+06
 raster_partition,excepted_endpoints,12
 raster_partition,exceptions,12
-raster_partition,hold_slack_ns,0.04856
+raster_partition,hold_slack_ns,0.04554
 raster_partition,max_delays_ns,3
 raster_partition,period_ns,10
-raster_partition,power_mw,32.5072
-raster_partition,setup_slack_ns,0.276719
+raster_partition,power_mw,32.495
+raster_partition,setup_slack_ns,0.368416
 raster_partition,synth_cells,8263
 raster_partition,timed_endpoints,13694
-raster_partition,wire_length_um,792955
+raster_partition,wire_length_um,791970
 rasterizer,bench_readout_cycles,8192
 rasterizer,bench_record_cycles,64.031
 rasterizer,bench_record_cycles_n2,128.062
@@ -26,16 +26,16 @@ rasterizer,bench_record_cycles_n4,256.031
 rasterizer,bench_record_cycles_n8,512
 rasterizer,bench_virus_from_ns,14523
 rasterizer,bench_virus_to_ns,54520
-rasterizer,cell_area_um2,386115
+rasterizer,cell_area_um2,386239
 rasterizer,core_area_um2,1.21838e+07
 rasterizer,die_area_um2,1.22183e+07
 rasterizer,excepted_endpoints,584
 rasterizer,exceptions,39
-rasterizer,hold_slack_ns,0.05945
+rasterizer,hold_slack_ns,0.070105
 rasterizer,max_delays_ns,10
 rasterizer,period_ns,10
-rasterizer,power_mw,152.724
-rasterizer,setup_slack_ns,0.064138
+rasterizer,power_mw,152.531
+rasterizer,setup_slack_ns,0.144436
 rasterizer,synth_cells,15212
 rasterizer,timed_endpoints,31266
-rasterizer,wire_length_um,1.62496e+06
+rasterizer,wire_length_um,1.61821e+06

@@ -11,43 +11,29 @@ level, `rasterizer`, holds the sample path, the four 256x32 capture RAMs, the
 segment crossbar, the readout merge, an AHB-Lite register file and an IEEE
 1149.1 TAP that runs memory BIST on all 20 macros.
 
-![Routed top, run R24](runs/images/r24_rasterizer_routed.png)
+![Routed top, run R27](runs/images/r27_rasterizer_routed.png)
 
-The picture shows the routed top of run R24 (5,400 x 2,262.64 um): the
+The picture shows the routed top of run R27 (5,400 x 2,262.64 um): the
 slot with the top's logic and the four capture RAMs in the north-west, the
 four partitions (drawn as their abstracts) around the channel C in the
 middle, and the keep-out of the process monitor in the south-east corner.
 
 ## Status
 
-The design at this commit is **not signed off**. Release 1.1 (run R22,
-commit `ee0d0ca`) is the last release signed off on one clean run, and
-release 1.2 (`doc/release.rst`) comes from runs R23 and R24
-(`runs/r23-release.rst`), which miss two checks.
+Release 1.3 (`doc/release.rst`) is signed off at both levels. It comes
+from run R27, one `make signoff` on a clean checkout of commit `bd42bc9`
+with an empty `build/`, which gave SIGNOFF PASS at `raster_partition` and
+at `rasterizer`, and passed flat timing, flat IR, the final targets, the
+scan shift of the final netlists and the four-state simulation. Every
+change of the release was first built in the trial run R26
+(`runs/r25-release.rst`). The figures below are R27's.
 
-R23 was one `make signoff` on a clean checkout of commit `9d50b4b` with an
-empty `build/`. Its partition gave SIGNOFF PASS, and its top missed setup
-by 0.095 ns after the ECO, so the run was stopped. R24 is `make signoff` at
-commit `32a6754`, which changes only the top's ECO, in R23's checkout and
-build: the stage keys found every stage up to the top's routing current,
-and R24 rebuilt the top from its ECO on and ran both whole sign-off runs,
-every own check and the hand-off again. It gave SIGNOFF PASS at
-`raster_partition` and SIGNOFF FAIL at `rasterizer` on `electrical` alone
-(four pins over the slow-corner slew limit, worst 3.107 ns against 2.507
-ns, behind a weak gate that drives an ECO repeater), and the flat timing
-check failed on the balance of the partitions' port registers at the
-slow corner (0.495 ns from the mean of all copies, against 0.30), because
-the partition's own port registers now spread over 0.45 ns. Setup and
-hold pass everywhere, flat timing included. The figures below are R24's
-unless a row names another run.
-
-`signoff/pending` lists these misses, the lack of a clean-checkout run of
-the flow as it stands, and two open items of the top's ECO: its first
-round reroutes about 800 nets and ends below its hold margin once routed,
-and its mode changes read the extraction again onto the edited netlist.
-The top's mutant 10 survives in sign-off's draw. It is shown equivalent
-wherever the partition reads the bank by a proof in `tests/formal`
-(`make mutant-proof`).
+`signoff/pending` lists two open items of the top's ECO: its first round
+reroutes about 800 nets and ends below its hold margin once routed, so a
+second round is needed, and its mode changes read the extraction again
+onto the edited netlist. The top's mutant 10 survives in sign-off's
+draw. It is shown equivalent wherever the partition reads the bank by a
+proof in `tests/formal` (`make mutant-proof`).
 
 The RTL is frozen as of run R5. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit, and coverage runs in
@@ -55,38 +41,39 @@ CI.
 
 | Target                                   | Specification             | Measured                         | Run |
 |------------------------------------------|---------------------------|----------------------------------|-----|
-| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R24 |
-| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R24 |
-| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R24 |
-| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R24 |
-| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R24 |
-| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R24 |
-| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R24 |
-| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R24 |
-| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R24 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.277 ns                        | R24 |
-| Partition hold, every corner             | 0, every mode             | +0.049 ns                        | R24 |
-| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R24 |
-| Partition IR at virus power              | at most 0.4%              | 0.016% (0.20 mV)                 | R24 |
-| Partition power, virus                   | reported                  | 32.5 mW                          | R24 |
-| Partition utilization                    | 53% +- 1 in about 2:1     | 52.6% in 2200 x 1111.32 um       | R24 |
-| Partition port-register skew             | within 0.5 ns of the mean | 0.382 ns                         | R24 |
-| Top sign-off                             | SIGNOFF PASS              | **SIGNOFF FAIL** on `electrical`, 29 checks passed | R24 |
-| Top setup, slow corner                   | WNS 0, every mode         | +0.064 ns                        | R24 |
-| Top hold, every corner                   | 0, every mode             | +0.059 ns                        | R24 |
-| Top slew and load                        | Liberty limits            | **4 pins over the slow-corner slew limit** (3.107 ns, limit 2.507) | R24 |
-| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R24 |
-| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.260 ns (slow corner)           | R24 |
-| Top IR at virus power                    | at most 1.2%              | 0.111%                           | R24 |
-| Top power, virus                         | reported                  | 152.7 mW (132.2 mW in the macros) | R24 |
-| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R24 |
-| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.584% (VDD), 0.661% (VSS)       | R24 |
-| Flat timing across both levels           | met in every mode         | **failed**: setup +0.064 ns and hold +0.052 ns pass; copies' port registers up to 0.495 ns from their mean at the slow corner (0.30) | R24 |
-| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R24 |
-| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains), final netlists | R24 |
-| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,199 (21,821 unique; 44,687 with the partition four times, sign-off's `all_levels_cells`) | R24 |
-| Synthesized cells, partition and top     |                           | 8,263 and 15,212                 | R24 |
-| Placed cells, flat (top and four partitions) | about 70,000              | 62,459: 19,807 at the top and 10,663 a partition; 60,399 with the 2,060 tie cells counted out | R24 |
+| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R27 |
+| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R27 |
+| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R27 |
+| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R27 |
+| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R27 |
+| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R27 |
+| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R27 |
+| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R27 |
+| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R27 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.368 ns                        | R27 |
+| Partition hold, every corner             | 0, every mode             | +0.046 ns                        | R27 |
+| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R27 |
+| Partition IR at virus power              | at most 0.4%              | 0.016% (0.20 mV)                 | R27 |
+| Partition power, virus                   | reported                  | 32.5 mW                          | R27 |
+| Partition utilization                    | 53% +- 1 in about 2:1     | 52.6% in 2200 x 1111.32 um       | R27 |
+| Partition port-register skew             | within 0.5 ns of the mean | 0.331 ns                         | R27 |
+| Partition port registers from their own mean | within 0.20 ns, both corners | 0.122 ns (slow), 0.054 ns (fast) | R27 |
+| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 30 checks          | R27 |
+| Top setup, slow corner                   | WNS 0, every mode         | +0.144 ns                        | R27 |
+| Top hold, every corner                   | 0, every mode             | +0.070 ns                        | R27 |
+| Top slew and load                        | Liberty limits            | 0 pins over at every corner      | R27 |
+| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R27 |
+| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.330 ns (slow corner)           | R27 |
+| Top IR at virus power                    | at most 1.2%              | 0.111%                           | R27 |
+| Top power, virus                         | reported                  | 152.5 mW (132.2 mW in the macros) | R27 |
+| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R27 |
+| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.584% (VDD), 0.659% (VSS)       | R27 |
+| Flat timing across both levels           | met in every mode         | setup +0.144 ns, hold +0.046 ns; copies' port registers within 0.160 ns of their mean (0.30) | R27 |
+| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R27 |
+| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains), final netlists | R27 |
+| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,199 (21,821 unique; 44,687 with the partition four times, sign-off's `all_levels_cells`) | R27 |
+| Synthesized cells, partition and top     |                           | 8,263 and 15,212                 | R27 |
+| Placed cells, flat (top and four partitions) | about 70,000              | 62,439: 19,815 at the top and 10,656 a partition; 60,379 with the 2,060 tie cells counted out | R27 |
 
 A logic cell is a cell of the synthesized netlist other than a buffer or a
 tie. A placed cell is a standard cell of the final database other than
@@ -123,7 +110,8 @@ The top's DRC in its sign-off run starts KLayout decks of 12 to 22 GB
 each, as many at once as `SIGNOFF_J` allows. With `SIGNOFF_J=6` on a
 machine of 47 GB and no swap the kernel stopped them (run R16); R18, R20
 and R22 ran with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was
-stopped. A whole `make signoff` took 115 minutes on 15 cores (R22):
+stopped. A whole `make signoff` took 115 minutes on 15 cores (R22), and 153
+minutes in R27, whose first hour shared the machine with another run:
 
     make signoff NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record
 
@@ -155,7 +143,7 @@ Other targets:
 | `make place`           | both levels placed, flat IR estimate, early sign-off of both placed databases |
 | `make flat-timing`     | flat timing across both levels in sta, every mode at both corners, from the whole sign-off runs |
 | `make flat-ir`         | flat static IR of the die at 1.25 times virus power, on a database merged from both levels |
-| `make final-targets`   | utilization, channels, keep-out and taps of the final databases |
+| `make final-targets`   | utilization, channels, keep-out and taps of the final databases, and the partition's port registers within 0.20 ns of their mean at both corners (`make port-registers`; `port-registers-fails` clocks one of them 0.6 ns late, which must fail) |
 | `make bench`           | the testbench on the RTL (`bench-edge-fails` runs the resets run with its first-edge checks one edge early and one edge late, which must fail) |
 | `make mutants`         | mutant runs of the testbench |
 | `make coverage`        | line and branch coverage of the testbench |
