@@ -121,9 +121,19 @@ Capture writes one word every cycle into the half as a circular buffer of
 W words. A trigger is accepted on a word whose ``adc_trigger`` is 1 when at
 least P words of this record have been written before it and the word
 follows the previous accepted trigger word by at least ``HOLDOFF`` cycles.
-The holdoff is counted across record boundaries and while capture waits.
-After a reset or a BIST exit it counts as passed, so the first trigger is
-not held off. After the trigger word, W - P - 1 further words are written.
+``HOLDOFF`` is 32 bits wide, 0 to 4,294,967,295 cycles of ``clk_smp``
+(42.9 s at 100 MHz), and resets to 0. The holdoff is counted across record
+boundaries and while capture waits. The count starts at 1 in the cycle after
+an accepted trigger word, rises by one each cycle and stops at its largest
+value, 4,294,967,295, so a word at that distance or farther meets any
+``HOLDOFF``. The comparison takes the ``HOLDOFF`` that the ``clk_smp`` side
+holds in each cycle: a write during a running holdoff takes effect from the
+cycle in which its handshake (section 6.1) reaches ``clk_smp``, against the
+distance from the previous accepted trigger word, and does not restart the
+count. After a reset of ``rst_smp_n`` or a BIST exit it counts as passed, so
+the first trigger is not held off. ``hresetn`` alone does not change the
+count, but its reset values reach ``clk_smp`` in the next handshake, so
+``HOLDOFF`` = 0 holds from then until the next write. After the trigger word, W - P - 1 further words are written.
 The record is then the P words before the trigger word, the trigger word
 and the W - P - 1 words after it, in arrival order. The half is marked full
 and passed to the segment generator.
@@ -316,7 +326,7 @@ given in the following table.
    0x04    ``ACQ_CONFIG``    RW     clk_smp  [2:0] ``SPC`` (N - 1), [15:8] ``PRETRIGGER`` (words),
                                              [16] ``ENABLE`` (continuous acquisition)
    0x08    ``SCALE``         RW     clk_smp  [7:0] ``OFFSET``, [15:8] ``GAIN``
-   0x0C    ``HOLDOFF``       RW     clk_smp  [15:0] cycles of ``clk_smp``
+   0x0C    ``HOLDOFF``       RW     clk_smp  [31:0] cycles of ``clk_smp``
    0x10    ``DRAIN_CONFIG``  RW     clk_smp  [0] ``MODE`` (0 clear, 1 decay), [7:4] ``SHIFT``
    0x14    ``COMMAND``       WO     clk_smp  [0] ``SINGLE``, [1] ``DRAIN``; reads 0
    0x18    ``STATUS``        RO/W1C mixed    see below

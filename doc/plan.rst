@@ -168,7 +168,7 @@ mode is active, so a drain does not show as busy.
 
 The register file holds each ``clk_smp`` register on both sides. Every
 handshake carries the whole configuration and the two command bits in one
-49-bit holding register, so a handshake started after a reset of either
+65-bit holding register, so a handshake started after a reset of either
 side also brings the two sides back into agreement. One handshake takes
 about ten ``hclk`` cycles, and a write that follows another is held for
 about nine wait states, at most twelve. A write is held only while the

@@ -140,23 +140,19 @@ reason = "resets driven by the tester during scan capture as inputs timed agains
 # --------------------------------------------------------------
 # Unused AHB-Lite signals
 # --------------------------------------------------------------
-# The register file decodes word addresses 2 to 7, takes 16-bit
-# writes, ignores the burst, size and protection qualifiers, and
-# answers every transfer with OKAY.
+# The register file decodes word addresses 2 to 7, ignores the burst,
+# size and protection qualifiers, and answers every transfer with OKAY.
+# HOLDOFF takes all 32 write-data bits and drives all 32 read-data bits.
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]",
          "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
          "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
          "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
-         "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]",
-         "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
-         "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
-         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "only word addresses 2 to 7 and write-data bits 0 to 16 reach a register, and HTRANS[0], HSIZE, HBURST and HPROT do not change a register access"
+         "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]"]
+reason = "only word addresses 2 to 7 select a register, and HTRANS[0], HSIZE, HBURST and HPROT do not change a register access"
 
 [[allow]]
 what = "constant_output"
-names = ["ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]",
-         "ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp"]
-reason = "read-data bits that no register drives read as zero, and every transfer is answered with OKAY"
+names = ["ahb_hresp"]
+reason = "every transfer is answered with OKAY"

@@ -25,7 +25,7 @@ module ahb_registers (
   output        cfg_enable,
   output [7:0]  cfg_offset,
   output [7:0]  cfg_gain,
-  output [15:0] cfg_holdoff,
+  output [31:0] cfg_holdoff,
   output        cfg_drain_mode,
   output [3:0]  cfg_decay_shift,
   output        cmd_single,
@@ -60,8 +60,9 @@ module ahb_registers (
 
   // Configuration word, the same layout on both sides:
   // [2:0] SPC, [10:3] PRETRIGGER, [11] ENABLE, [19:12] OFFSET,
-  // [27:20] GAIN, [43:28] HOLDOFF, [44] MODE, [48:45] SHIFT
-  localparam [48:0] CONFIG_RESET = {4'd0, 1'b0, 16'd0, GAIN_RESET, 8'd0, 1'b0, 8'd0, 3'd0};
+  // [27:20] GAIN, [43:28] HOLDOFF[15:0], [44] MODE, [48:45] SHIFT,
+  // [64:49] HOLDOFF[31:16]
+  localparam [64:0] CONFIG_RESET = {16'd0, 4'd0, 1'b0, 16'd0, GAIN_RESET, 8'd0, 1'b0, 8'd0, 3'd0};
 
   // --------------------------------------------------------------
   // AHB address and data phase
@@ -115,7 +116,7 @@ module ahb_registers (
   reg         acq_enable;
   reg  [7:0]  scale_offset;
   reg  [7:0]  scale_gain;
-  reg  [15:0] holdoff_cycles;
+  reg  [31:0] holdoff_cycles;
   reg         drain_mode;
   reg  [3:0]  drain_shift;
 
@@ -171,9 +172,9 @@ module ahb_registers (
 
   always @(posedge holdoff_clock or negedge hreset_n) begin
     if (!hreset_n)
-      holdoff_cycles <= 16'd0;
+      holdoff_cycles <= 32'd0;
     else
-      holdoff_cycles <= ahb_hwdata[15:0];
+      holdoff_cycles <= ahb_hwdata[31:0];
   end
 
   always @(posedge drain_clock or negedge hreset_n) begin
@@ -186,8 +187,8 @@ module ahb_registers (
     end
   end
 
-  wire [48:0] config_hclk = {drain_shift, drain_mode, holdoff_cycles, scale_gain, scale_offset,
-                             acq_enable, acq_pretrigger, acq_spc};
+  wire [64:0] config_hclk = {holdoff_cycles[31:16], drain_shift, drain_mode, holdoff_cycles[15:0],
+                             scale_gain, scale_offset, acq_enable, acq_pretrigger, acq_spc};
 
   // --------------------------------------------------------------
   // Transfer to clk_smp, hclk side
@@ -246,7 +247,7 @@ module ahb_registers (
 
   // Transfer holding register
   wire        transfer_clock;
-  reg  [48:0] transfer_config;
+  reg  [64:0] transfer_config;
   reg         transfer_single;
   reg         transfer_drain;
 
@@ -290,7 +291,7 @@ module ahb_registers (
 
   reg         link_armed;
   reg         acknowledge;
-  reg  [48:0] smp_config;
+  reg  [64:0] smp_config;
   reg         smp_ready;
   reg         single_pulse;
   reg         drain_pulse;
@@ -348,7 +349,7 @@ module ahb_registers (
   assign cfg_enable      = smp_config[11];
   assign cfg_offset      = smp_config[19:12];
   assign cfg_gain        = smp_config[27:20];
-  assign cfg_holdoff     = smp_config[43:28];
+  assign cfg_holdoff     = {smp_config[64:49], smp_config[43:28]};
   assign cfg_drain_mode  = smp_config[44];
   assign cfg_decay_shift = smp_config[48:45];
   assign cmd_single      = single_pulse;
@@ -433,7 +434,7 @@ module ahb_registers (
       INDEX_ID:            read_data = ID_VALUE;
       INDEX_ACQ_CONFIG:    read_data = {15'd0, acq_enable, acq_pretrigger, 5'd0, acq_spc};
       INDEX_SCALE:         read_data = {16'd0, scale_gain, scale_offset};
-      INDEX_HOLDOFF:       read_data = {16'd0, holdoff_cycles};
+      INDEX_HOLDOFF:       read_data = holdoff_cycles;
       INDEX_DRAIN_CONFIG:  read_data = {24'd0, drain_shift, 3'd0, drain_mode};
       INDEX_STATUS:        read_data = {23'd0, cancelled, 1'b0, status_sync, ready_sync};
       INDEX_RECORD_COUNT:  read_data = {16'd0, record_count_hclk};

@@ -14,7 +14,7 @@ module capture_control (
   input              cmd_single,
   input      [2:0]   cfg_spc,
   input      [7:0]   cfg_pretrigger,
-  input      [15:0]  cfg_holdoff,
+  input      [31:0]  cfg_holdoff,
 
   input      [63:0]  scaled_word,
   input              scaled_trigger,
@@ -51,7 +51,7 @@ module capture_control (
   reg  [7:0]  pretrigger_remaining;
   reg  [7:0]  post_remaining;
   reg  [7:0]  write_pointer;
-  reg  [15:0] holdoff_count;
+  reg  [31:0] holdoff_count;
   reg  [1:0]  full;
   reg  [7:0]  start_address0;
   reg  [7:0]  start_address1;
@@ -97,7 +97,7 @@ module capture_control (
       pretrigger_remaining <= 8'd0;
       post_remaining       <= 8'd0;
       write_pointer        <= 8'd0;
-      holdoff_count        <= 16'hFFFF;
+      holdoff_count        <= 32'hFFFFFFFF;
     end else if (functional_flush) begin
       capture_active       <= 1'b0;
       capture_half         <= 1'b0;
@@ -108,14 +108,14 @@ module capture_control (
       pretrigger_remaining <= 8'd0;
       post_remaining       <= 8'd0;
       write_pointer        <= 8'd0;
-      holdoff_count        <= 16'hFFFF;
+      holdoff_count        <= 32'hFFFFFFFF;
     end else begin
       single_pending <= cmd_single || (single_pending && !start_record);
 
       if (accept) begin
-        holdoff_count <= 16'd1;
-      end else if (holdoff_count != 16'hFFFF) begin
-        holdoff_count <= holdoff_count + 16'd1;
+        holdoff_count <= 32'd1;
+      end else if (holdoff_count != 32'hFFFFFFFF) begin
+        holdoff_count <= holdoff_count + 32'd1;
       end
 
       if (writing && !last_word) begin

@@ -90,7 +90,7 @@ module rasterizer (
   wire        cfg_enable;
   wire [7:0]  cfg_offset;
   wire [7:0]  cfg_gain;
-  wire [15:0] cfg_holdoff;
+  wire [31:0] cfg_holdoff;
   wire        cfg_drain_mode;
   wire [3:0]  cfg_decay_shift;
   wire        cmd_single;
