@@ -1,0 +1,123 @@
+# ==============================================================
+# rules.mk  base and functional ECO of the top
+# ==============================================================
+
+# --------------------------------------------------------------
+# Base: release 1.3's layout of both levels
+# --------------------------------------------------------------
+# The base is rebuilt from release 1.3's commit in a folder of its own,
+# at the thread count of its release run (R27), since the flow's results
+# repeat exactly only at one thread count.
+BASE_COMMIT    = aaaf331bf2771d47eb083b424c9571cfab8c7da9
+BASE_CORES     = 12
+BASE_DIR       = $(BUILD_DIR)/base
+BASE_SOURCE    = $(BASE_DIR)/source
+BASE_BUILD     = $(BASE_DIR)/build
+BASE_REFERENCE = $(FLOW_DIR)/eco/r27_base.sha256
+BASE_TOP       = $(BASE_BUILD)/rasterizer/final
+BASE_PARTITION = $(BASE_BUILD)/raster_partition
+
+.PHONY: base base-source base-check base-check-fails
+
+base-source:
+	rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE)
+	git -C $(REPO_ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+
+base: base-source
+	env -u PARTITION_VIEWS -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(BASE_SOURCE) --no-print-directory \
+	  VIEWS_FROM=final NUM_CORES=$(BASE_CORES) BUILD_DIR=$(BASE_BUILD) partition-final partition-views top-final
+	$(MAKE) --no-print-directory base-check
+
+# The base must be R27's, file by file
+base-check:
+	python3 $(FLOW_DIR)/eco/base_fingerprint.py $(BASE_BUILD) --check $(BASE_REFERENCE) \
+	  | tee $(BASE_DIR)/base_check.txt
+
+# A base with one cell moved by one site must fail the comparison
+BASE_FAULT = $(BASE_DIR)/fault
+base-check-fails:
+	rm -rf $(BASE_FAULT) && mkdir -p $(BASE_FAULT)
+	cp -as $(BASE_BUILD)/raster_partition $(BASE_BUILD)/rasterizer $(BASE_FAULT)/
+	rm $(BASE_FAULT)/rasterizer/final/final.def
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  m = re.search(r'\+ PLACED \( (\d+) ', text); \
+	  open(sys.argv[2], 'w').write(text[:m.start(1)] + str(int(m.group(1)) + 480) + text[m.end(1):])" \
+	  $(BASE_BUILD)/rasterizer/final/final.def $(BASE_FAULT)/rasterizer/final/final.def
+	! cmp -s $(BASE_BUILD)/rasterizer/final/final.def $(BASE_FAULT)/rasterizer/final/final.def
+	! python3 $(FLOW_DIR)/eco/base_fingerprint.py $(BASE_FAULT) --check $(BASE_REFERENCE)
+
+# --------------------------------------------------------------
+# Functional ECO on the base top
+# --------------------------------------------------------------
+# With LAYOUT = eco the partition is the base's, its stages only check
+# that their results are there, and the top's final database is the
+# patched base top. The base's partition views stand for the routed
+# partition throughout.
+ECO_BUILD      = $(TOP_BUILD)/eco
+ECO_BASE_DB    = $(BASE_TOP)/final.odb
+ECO_VIEWS      = $(BASE_PARTITION)/views-final
+ECO_VIEW_FILES = $(ECO_VIEWS)/raster_partition.lef $(ECO_VIEWS)/raster_partition_slow.lib \
+                 $(ECO_VIEWS)/raster_partition_typ.lib $(ECO_VIEWS)/raster_partition_fast.lib
+ECO_FLOW       = $(FLOW_DIR)/eco
+ECO_LIBERTY    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_ENV        = env ECO_DIR=$(ECO_BUILD) PARTITION_VIEWS=$(ECO_VIEWS)
+
+.PHONY: eco-synth eco-patch eco-apply eco-route eco-final
+
+# The new RTL is synthesized as the top always is, against the base's
+# partition views
+eco-synth: base
+	$(STAGE) $(TOP_SYNTH) $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) -- \
+	  bash -o pipefail -c 'rm -rf $(TOP_BUILD)/orfs && env PARTITION_VIEWS=$(ECO_VIEWS) \
+	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk synth'
+
+eco-patch: eco-synth
+	mkdir -p $(ECO_BUILD)
+	$(STAGE) $(ECO_BUILD)/patch.txt $(ECO_BASE_DB) $(TOP_SYNTH) $(ECO_FLOW)/netlist_dump.tcl $(ECO_FLOW)/eco_patch.py -- \
+	  bash -o pipefail -c 'env DUMP_DB=$(ECO_BASE_DB) DUMP_FILE=$(ECO_BUILD)/base_netlist.txt \
+	      $(OPENROAD) $(ECO_FLOW)/netlist_dump.tcl > $(ECO_BUILD)/dump.log && \
+	    env DUMP_DB=$(TOP_SYNTH) DUMP_FILE=$(ECO_BUILD)/new_netlist.txt \
+	      $(OPENROAD) $(ECO_FLOW)/netlist_dump.tcl >> $(ECO_BUILD)/dump.log && \
+	    python3 $(ECO_FLOW)/eco_patch.py --old $(ECO_BUILD)/base_netlist.txt --new $(ECO_BUILD)/new_netlist.txt \
+	      --liberty $(ECO_LIBERTY) --ignore-port "scan_out*" \
+	      --patch $(ECO_BUILD)/patch.txt --report $(ECO_BUILD)/patch_report.txt'
+
+eco-apply: eco-patch
+	$(STAGE) $(ECO_BUILD)/patched.odb $(ECO_BUILD)/patch.txt $(ECO_BASE_DB) $(ECO_FLOW)/apply.tcl \
+	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) $(BASE_BUILD)/rasterizer/reports/scan_chains.txt -- \
+	  bash -o pipefail -c '$(ECO_ENV) ECO_BASE=$(ECO_BASE_DB) ECO_PATCH=$(ECO_BUILD)/patch.txt \
+	    ECO_CHAIN_REPORT=$(BASE_BUILD)/rasterizer/reports/scan_chains.txt \
+	    $(OPENROAD) $(ECO_FLOW)/apply.tcl 2>&1 | tee $(ECO_BUILD)/apply.log'
+
+eco-route: eco-apply
+	$(STAGE) $(ECO_BUILD)/routed.odb $(ECO_BUILD)/patched.odb $(ECO_BUILD)/nets_touched.txt $(ECO_FLOW)/route.tcl \
+	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) -- \
+	  bash -o pipefail -c '$(ECO_ENV) ROUTE_INPUT=$(ECO_BUILD)/patched.odb ROUTE_OUTPUT=$(ECO_BUILD)/routed.odb \
+	    ROUTE_NETS=$(ECO_BUILD)/nets_touched.txt $(OPENROAD) $(ECO_FLOW)/route.tcl 2>&1 | tee $(ECO_BUILD)/route.log'
+
+# Final views and stream-out as in the full flow, from the patched top
+eco-final: eco-route
+	$(STAGE) $(TOP_FINAL)/final.odb $(ECO_BUILD)/routed.odb $(TOP_FLOW)/final.tcl \
+	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) -- \
+	  bash -o pipefail -c 'env FINAL_INPUT=$(ECO_BUILD)/routed.odb PARTITION_VIEWS=$(ECO_VIEWS) \
+	    $(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
+	    test -s $(TOP_BUILD)/final.log && ! $(SPEF_MESSAGES) $(TOP_BUILD)/final.log'
+	$(call top_stream)
+
+# --------------------------------------------------------------
+# Top abstract
+# --------------------------------------------------------------
+# The ECO keeps the top's pins, so its hand-off LEF must be release
+# 1.3's byte for byte
+TOP_LEF_REFERENCE = $(FLOW_DIR)/eco/r27_top_lef.sha256
+
+.PHONY: top-lef-check top-lef-check-fails
+top-lef-check: handoff
+	cd $(HANDOFF_BUILD)/rasterizer && grep -v '^#' $(TOP_LEF_REFERENCE) | sha256sum -c -
+
+# A LEF with one pin moved must fail the comparison
+top-lef-check-fails: handoff
+	mkdir -p $(ECO_BUILD)/faults
+	sed '0,/RECT  0 /s/RECT  0 /RECT  0.48 /' $(HANDOFF_BUILD)/rasterizer/rasterizer.lef > $(ECO_BUILD)/faults/rasterizer.lef
+	! cmp -s $(HANDOFF_BUILD)/rasterizer/rasterizer.lef $(ECO_BUILD)/faults/rasterizer.lef
+	! { cd $(ECO_BUILD)/faults && grep -v '^#' $(TOP_LEF_REFERENCE) | sha256sum -c -; }
