@@ -151,7 +151,7 @@ port-registers-fails:
 # Physical targets
 # --------------------------------------------------------------
 TARGET_TOP_DB       ?= $(BUILD_DIR)/rasterizer/final/final.odb
-TARGET_PARTITION_DB ?= $(BUILD_DIR)/raster_partition/final/final.odb
+TARGET_PARTITION_DB ?= $(PARTITION_BUILD)/final/final.odb
 TARGET_REPORTS      ?= $(CHECKS_BUILD)/final_targets
 
 define targets_session

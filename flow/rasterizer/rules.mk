@@ -103,24 +103,30 @@ top-eco2: top-eco
 
 # A SPEF with one net renamed must stop the read and show in the log
 # check, and the extracted one must pass both
+# (with LAYOUT = eco, on the final database of the ECO and its SPEF)
 TOP_FAULTS = $(TOP_BUILD)/faults
-top-spef-fails: top-eco
+ifeq ($(LAYOUT),eco)
+SPEF_FAULT_STAGE = top-final
+SPEF_FAULT_DB    = $(TOP_FINAL)/final.odb
+SPEF_FAULT_SPEF  = $(TOP_FINAL)/final
+else
+SPEF_FAULT_STAGE = top-eco
+SPEF_FAULT_DB    = $(TOP_BUILD)/route.odb
+SPEF_FAULT_SPEF  = $(TOP_BUILD)/route
+endif
+top-spef-fails: $(SPEF_FAULT_STAGE)
 	mkdir -p $(TOP_FAULTS)
 	for corner in slow fast; do \
-	  sed -e '0,/^\*1 /s/^\*1 .*/&_renamed/' $(TOP_BUILD)/route_$$corner.spef > $(TOP_FAULTS)/renamed_$$corner.spef || exit 1; \
+	  sed -e '0,/^\*1 /s/^\*1 .*/&_renamed/' $(SPEF_FAULT_SPEF)_$$corner.spef > $(TOP_FAULTS)/renamed_$$corner.spef || exit 1; \
 	done
-	echo 'source $(TOP_FLOW)/session.tcl; read_db $(TOP_BUILD)/route.odb; read_corner_spefs $$::env(SPEF_FILE)' \
+	echo 'source $(TOP_FLOW)/session.tcl; read_db $(SPEF_FAULT_DB); read_corner_spefs $$::env(SPEF_FILE)' \
 	  > $(TOP_FAULTS)/read_spef.tcl
-	env SPEF_FILE=$(TOP_BUILD)/route.spef $(OPENROAD) $(TOP_FAULTS)/read_spef.tcl 2>&1 | tee $(TOP_FAULTS)/extracted.log
+	env SPEF_FILE=$(SPEF_FAULT_SPEF).spef $(OPENROAD) $(TOP_FAULTS)/read_spef.tcl 2>&1 | tee $(TOP_FAULTS)/extracted.log
 	! $(SPEF_MESSAGES) $(TOP_FAULTS)/extracted.log
 	! env SPEF_FILE=$(TOP_FAULTS)/renamed.spef $(OPENROAD) $(TOP_FAULTS)/read_spef.tcl 2>&1 | tee $(TOP_FAULTS)/renamed.log
 	$(SPEF_MESSAGES) $(TOP_FAULTS)/renamed.log
 
-top-final: top-eco2
-	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/final.tcl \
-	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
-	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
-	    test -s $(TOP_BUILD)/final.log && ! $(SPEF_MESSAGES) $(TOP_BUILD)/final.log'
+define top_stream
 	@test -f $(PARTITION_GDS) || { echo "top-final: no partition GDS at $(PARTITION_GDS), run partition-final first" >&2; exit 1; }
 	$(STAGE) $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.odb $(PARTITION_GDS) -- \
 	  bash -o pipefail -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -136,6 +142,20 @@ top-final: top-eco2
 	  LEF_FILES="$(KIT_LEFS) $(CAPTURE_LEF) $(PARTITION_VIEWS)/raster_partition.lef" \
 	  LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
 	  klayout -zz -r $(PARTITION_FLOW)/layout_image.py
+endef
+
+# With LAYOUT = eco the top's final database is the functional ECO of
+# the base top (flow/eco/rules.mk)
+ifeq ($(LAYOUT),eco)
+top-final: eco-final
+else
+top-final: top-eco2
+	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/final.tcl \
+	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
+	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
+	    test -s $(TOP_BUILD)/final.log && ! $(SPEF_MESSAGES) $(TOP_BUILD)/final.log'
+	$(call top_stream)
+endif
 
 # --------------------------------------------------------------
 # Flat IR estimate of the die

@@ -107,7 +107,7 @@ $(DELAYED_CELLS): $(KIT_CELLS)
 define scan_netlist
 	mkdir -p $(SCAN_BUILD)
 	env NETLIST_DB=$(1) NETLIST_FILE=$(SCAN_BUILD)/$(2).v $(OPENROAD) $(SIM_DIR)/write_netlist.tcl
-	env NETLIST_DB=$(1) RECORD_FILE=$(SCAN_BUILD)/$(2).chains $(OPENROAD) $(SIM_DIR)/scan_records.tcl
+	env NETLIST_DB=$(1) RECORD_FILE=$(SCAN_BUILD)/$(2).chains SCAN_INSERTS=$(3) $(OPENROAD) $(SIM_DIR)/scan_records.tcl
 endef
 
 # $(call scan_compile,BENCH,NAME,NETLISTS) compiles NAME.vvp
@@ -178,6 +178,14 @@ TOP_FINAL_DB          ?= $(TOP_BUILD)/final/final.odb
 PARTITION_FINAL_CHAINS = $(abspath $(dir $(PARTITION_FINAL_DB))../reports/scan_chains.txt)
 TOP_FINAL_CHAINS       = $(abspath $(dir $(TOP_FINAL_DB))../reports/scan_chains.txt)
 
+# With LAYOUT = eco the final top holds the ECO's scan segment, which
+# its list adds to the records
+ifeq ($(LAYOUT),eco)
+TOP_SCAN_INSERTS ?= $(TOP_BUILD)/eco/scan_chain.txt
+else
+TOP_SCAN_INSERTS ?=
+endif
+
 ifeq ($(PARTITION_FINAL_DB),$(PARTITION_BUILD)/final/final.odb)
 scan-sim-final-partition: partition-final
 endif
@@ -187,6 +195,15 @@ endif
 
 scan-sim-final: scan-sim-final-partition scan-sim-final-top
 
+# The ECO's segment list with one flop too many must fail the records
+.PHONY: scan-inserts-fails
+scan-inserts-fails:
+	mkdir -p $(SCAN_BUILD)/faults
+	awk 'NR == 1 { $$2 = $$2 + 1 } { print }' $(TOP_SCAN_INSERTS) > $(SCAN_BUILD)/faults/scan_chain_long.txt
+	! env NETLIST_DB=$(TOP_FINAL_DB) RECORD_FILE=$(SCAN_BUILD)/faults/long.chains \
+	  SCAN_INSERTS=$(SCAN_BUILD)/faults/scan_chain_long.txt $(OPENROAD) $(SIM_DIR)/scan_records.tcl
+	@echo "the records fail against a segment list one flop long, as they must"
+
 scan-sim-final-partition: $(DELAYED_CELLS)
 	$(call scan_netlist,$(PARTITION_FINAL_DB),raster_partition_final)
 	$(call scan_compile,scan_partition_tb,scan_partition_final,$(SCAN_BUILD)/raster_partition_final.v)
@@ -194,7 +211,7 @@ scan-sim-final-partition: $(DELAYED_CELLS)
 	  vvp -n $(SCAN_BUILD)/scan_partition_final.vvp $$lengths | tee $(SCAN_BUILD)/scan_partition_final.log
 
 scan-sim-final-top: scan-sim-final-partition
-	$(call scan_netlist,$(TOP_FINAL_DB),rasterizer_final)
+	$(call scan_netlist,$(TOP_FINAL_DB),rasterizer_final,$(TOP_SCAN_INSERTS))
 	$(call scan_compile,scan_top_tb,scan_top_final,$(SCAN_BUILD)/rasterizer_final.v $(SCAN_BUILD)/raster_partition_final.v)
 	lengths=$$(python3 $(SIM_DIR)/chain_lengths.py $(SCAN_BUILD)/rasterizer_final.chains $(TOP_FINAL_CHAINS) \
 	  $(SCAN_BUILD)/raster_partition_final.chains $(PARTITION_FINAL_CHAINS)) && \

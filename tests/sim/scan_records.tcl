@@ -39,6 +39,37 @@ if {[dict size $lengths] == 0} {
   error "no scan chain records in $::env(NETLIST_DB)"
 }
 
+# A functional ECO's scan segment (flow/eco/apply.tcl) is listed beside
+# the records: its chain, its length and the flop it follows, then its
+# flops. The flop it follows must be on that chain's record.
+if {[info exists ::env(SCAN_INSERTS)] && $::env(SCAN_INSERTS) ne ""} {
+  set insert_file [open $::env(SCAN_INSERTS)]
+  set insert_lines [split [string trim [read $insert_file]] "\n"]
+  close $insert_file
+  lassign [lindex $insert_lines 0] insert_chain insert_count insert_after
+  if {![regexp {^chain_([0-9]+)$} $insert_chain -> index] || ![dict exists $lengths $index]} {
+    error "$::env(SCAN_INSERTS) names no recorded chain"
+  }
+  if {![dict exists $chain_of $insert_after] || [dict get $chain_of $insert_after] != $index} {
+    error "$::env(SCAN_INSERTS): $insert_after is not on $insert_chain"
+  }
+  set members [lrange $insert_lines 1 end]
+  if {[llength $members] != $insert_count} {
+    error "$::env(SCAN_INSERTS) lists [llength $members] flops for $insert_count"
+  }
+  foreach name $members {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+      error "$::env(SCAN_INSERTS) lists $name, which is not a scan flop"
+    }
+    if {[dict exists $chain_of $name]} {
+      error "$name is on a chain record and in $::env(SCAN_INSERTS)"
+    }
+    dict set chain_of $name $index
+  }
+  dict incr lengths $index $insert_count
+}
+
 # Every scan flop of the netlist must be on a record
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chain_of [$inst getName]]} {
