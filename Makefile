@@ -86,7 +86,7 @@ place: partition-check top-place top-ir early-partition early-rasterizer-placed
 # run R27's (make base), and the top's final database is the patched
 # base top (LAYOUT = eco, flow/eco/rules.mk). The partition is the
 # base's.
-SIGNOFF_STEPS = signoff-top flat-timing flat-ir final-targets \
+SIGNOFF_STEPS = signoff-top eco-timing flat-timing flat-ir final-targets \
                 scan-sim-final-partition scan-sim-final-top xcheck top-spef-fails handoff \
                 bist-final base-check-fails scan-inserts-fails top-lef-check top-lef-check-fails
 SIGNOFF_MAKE  = $(MAKE) --no-print-directory LAYOUT=eco VIEWS_FROM=final

@@ -1276,3 +1276,158 @@ change, and the faults that the pass found were in the bench and the flow.
 Coverage runs in CI from the freeze on, beside the mutants of both levels.
 A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
+
+11 Functional ECO of release 1.4
+================================
+
+Release 1.4 widens ``HOLDOFF`` to 32 bits (interface, section 3.2) as a
+functional ECO on the signed-off layout of release 1.3. The partition,
+the floorplan, the top's pins and the routed wiring are kept, and only the
+patch's cells and nets are new. The figures of this section are those of
+the trial run R28 on a copy of release 1.3's build, and the release run
+records its own.
+
+11.1 Change
+-----------
+
+The RTL change touches the register file and capture control only. The
+partitions do not change. The changed logic is given in the following
+table.
+
+.. table:: Changed registers and logic
+
+   =============================== ============ ===============================================
+   Item                            Registers    Change
+   =============================== ============ ===============================================
+   ``holdoff_cycles`` (``hclk``)   16 new       bits 31:16, loaded by the holdoff clock gate
+   ``transfer_config``             16 new       handshake word bits 64:49 (``HOLDOFF[31:16]``)
+   ``smp_config`` (``clk_smp``)    16 new       bits 64:49, loaded by the configuration gate
+   ``holdoff_count``               16 new      bits 31:16, saturating at 2^32 - 1
+   ``holdoff_count[15:0]``         16 changed   saturation now at the 32-bit value
+   record state                    46 changed   the trigger accept term, through the compare
+   ``ahb_hrdata[31:16]``           16 outputs   read data of 0x0C
+   =============================== ============ ===============================================
+
+The record state holds the registers that the accepted trigger loads:
+``triggered``, ``post_remaining``, ``start_address0`` and
+``start_address1``, ``capture_active``, ``capture_half``, ``full``,
+``record_spc0`` and ``record_spc1``, ``write_pointer``,
+``capture_spc``, ``capture_pretrigger`` and ``pretrigger_remaining``.
+The existing bits keep their places in the handshake word, so no existing
+register is renamed.
+
+11.2 Base
+---------
+
+The start is release 1.3's layout of both levels, rebuilt by ``make
+base`` from release 1.3's commit (``aaaf331``) in ``build/base`` at 12
+threads, the thread count of its release run R27. The comparison
+``base-check`` holds 13 files of the base (the partition's GDS, DEF,
+netlist, SPEF, LEF and Liberty views and the top's GDS, DEF, netlist and
+SPEF) to the fingerprints of R27's build. GDS write times and SPEF dates
+are blanked, and every other byte counts. ``base-check-fails`` moves one
+cell of the top's DEF by one site, which must fail it. The partition of
+release 1.4 is the base's, so its GDS and abstract are release 1.3's.
+
+11.3 Patch
+----------
+
+The new RTL is synthesized as the top always is, against the base's
+partition views. ``flow/eco/eco_patch.py`` then compares the new
+netlist with the base top's by a random simulation of 32,768 patterns, in
+which registers, macros, partitions and ports of equal names share their
+values. Bits of one bus share a bias in each of most patterns, so that
+counts and fields also meet their largest and smallest values. Every input
+pin of a register, clock gate, macro or partition and every output port
+is compared with its namesake. Where they differ, or the register is new,
+the new netlist's fan-in cone is copied back to nets that equal a base
+net in every pattern. A net whose cone reaches a new register is never
+taken as equal, so a widened function is always copied, and a net that is
+nearly constant in the patterns (fewer than 48 ones or zeros) is never
+matched. Buffers of the new netlist are not copied. Three registers that
+the base's synthesis merged into a neighbour (``product_*[13]`` of lanes
+4 and 5 of the sample scaler) keep that neighbour, because their data,
+clock and reset equal its own. The equivalence check of sign-off then
+proves the whole patched netlist against the new synthesis.
+
+The patch adds and removes the cells of the following table (trial R28).
+
+.. table:: Cells of the patch
+
+   ============================ ======= ===================================================
+   Kind                         Cells   Source
+   ============================ ======= ===================================================
+   scan flops                   64      the new registers, as ``sg13g2_sdfrbpq_1``
+   logic                        358     copied cones of the compare, the counter and the read data
+   ties                         16      reset pins of the new ``transfer_config`` bits
+   output buffers               11      ``ahb_hrdata`` bits that a tie drove
+   clock leaf buffers           8       five ``sg13g2_buf_16`` and three ``sg13g2_buf_8``
+   added                        457
+   removed                      218     old cones, their repair buffers, ties and diodes
+   ============================ ======= ===================================================
+
+The sweep removes logic, buffers and ties of the base that drive nothing
+once the patch is connected, and the antenna diodes of the nets they
+leave. Registers, clock cells and macros are never removed.
+
+11.4 Placement and clock
+------------------------
+
+Every start cell is locked, and only patch cells move to free sites. Each
+new cell starts at the mean place of the cells on its data nets, and the
+detailed placer takes it to the nearest free sites. The top's slot is
+full near capture control, so the new register bits of ``holdoff_cycles``
+and ``transfer_config`` go to the free sites at the slot's east edge
+(x about 940 um), and the counter and ``smp_config`` bits beside the
+record state. In R28 the largest move from the first place was 148 um
+and no start cell moved.
+
+A new register joins the leaf net of its clock's tree nearest to it that
+has room under the kit's fanout limit of 8. The holdoff gate's four
+leaves had four registers each and take four more, and one new leaf
+takes the rest. The configuration gate's leaves had six or seven loads,
+so two new leaves hang from a mid-level net with room. The transfer
+gate's eight leaves had seven loads and its trunk net is full, so two new
+leaves hang from the gate's output, one buffer level above the others.
+The counter bits join three leaves of the ``clk_smp`` slot tree and three
+new leaves below it. The new leaf buffers take the size of the nearest
+leaf's buffer. Timing after routing shows whether the one level less on
+the transfer gate's new leaves needs repair (section 11.6).
+
+11.5 Scan and routing
+---------------------
+
+The 64 new scan flops form one segment in nearest-neighbour order,
+inserted behind the base scan flop nearest to them whose output feeds
+its successor's scan input directly (``smp_config[42]`` on chain 7 in
+R28). Chain 7 grows by 64 bits, which its chain record and the chain
+report carry, and the scan shift simulation of the final netlist checks
+the new length.
+
+The router may touch only the nets of new cells, the nets whose pins the
+patch changed and the nets of removed cells (680 in R28), which lose
+their wiring and are routed again, and the nets whose wires lie over the
+sites that the new cells take, which the detailed router rips up. The
+bound on rerouted nets is 1,500, about twice the touched nets, because the
+first ECO round of the full flow (R24) rerouted 798 nets for 800 edits and
+its neighbours.
+
+11.6 Goals
+----------
+
+The ECO's own targets are goals of the top's sign-off configuration, in
+the following table.
+
+.. table:: ECO goals
+
+   =================== ======= ================================================
+   Figure              Bound   Reason
+   =================== ======= ================================================
+   ``cells_moved``     0       no start cell moves
+   ``cells_added``     520     the patch's 457 cells and room for repair
+   ``cells_removed``   260     the sweep's 218 cells and room for repair
+   ``nets_rerouted``   1,500   section 11.5
+   =================== ======= ================================================
+
+Timing repair after the patch, where the extracted timing needs it, adds
+only cells and sizes, and every start cell stays locked.

@@ -6,11 +6,12 @@ include = "signoff/raster_partition.limits.toml"
 design = "designs/raster_partition.json"
 patience = 3
 
+# The partition is release 1.3's, built by make base
 [vars]
-final = "build/raster_partition/final"
+final = "build/base/build/raster_partition/final"
 
 [files]
-synth = "build/raster_partition/orfs/results/ihp-sg13g2/raster_partition/base/1_2_yosys.v"
+synth = "build/base/build/raster_partition/orfs/results/ihp-sg13g2/raster_partition/base/1_2_yosys.v"
 odb = "$final/final.odb"
 gds = "$final/final.gds"
 

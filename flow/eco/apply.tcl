@@ -123,7 +123,7 @@ dict for {name cell} $cells {
 # enable are joined below, once the flop has a place.
 set scan_masters {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set new_flops {}
-set flop_clock {}
+set tree_pins {}
 dict for {name flop} $flops {
   set kind [dict get $flop master]
   if {![dict exists $scan_masters $kind]} {
@@ -134,8 +134,8 @@ dict for {name flop} $flops {
   lappend new_insts $inst
   lappend new_flops $inst
   dict for {pin reference} [dict get $flop pins] {
-    if {$pin eq "CLK"} {
-      dict set flop_clock [$inst getName] [net_of [string range $reference 4 end]]
+    if {$pin in {CLK RESET_B} && [string match old:* $reference]} {
+      lappend tree_pins [list $inst $pin [net_of [string range $reference 4 end]]]
       continue
     }
     [$inst findITerm $pin] connect [reference_net $reference]
@@ -327,15 +327,38 @@ foreach inst $new_insts {
 }
 
 # --------------------------------------------------------------
-# Clock
+# Clock, reset and scan enable
 # --------------------------------------------------------------
-# A new register joins the leaf net of its clock's tree nearest to it
-# that has room under the kit's fanout limit of 8. Where none within
-# 80 um has room, a new leaf buffer of the nearest leaf's size hangs
-# from the lowest net above that leaf with room, and later registers
-# fill it.
+# A new register's clock, reset and scan enable pins join the leaf net
+# of their tree nearest to it that has room under the kit's fanout
+# limit of 8. Where none within 80 um has room, a new leaf buffer of
+# the nearest leaf's size hangs from the lowest net above that leaf
+# with room, and later pins fill it. Clock trees are followed through
+# buffers, delay cells and inverters, resets and the scan enable
+# through buffers and delay cells only.
 set fanout_limit 8
-proc tree_leaves {root} {
+proc passes_through {inst pin} {
+  set name [[$inst getMaster] getName]
+  if {[string match clkload* [$inst getName]]} {
+    return 0
+  }
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+    return 1
+  }
+  return [expr {$pin eq "CLK" && [string match sg13g2_inv_* $name]}]
+}
+
+proc tree_root {net pin} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![passes_through [$driver getInst] $pin]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc tree_leaves {root pin} {
   set leaves {}
   set nets [list $root]
   set parent [dict create]
@@ -346,20 +369,20 @@ proc tree_leaves {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match sg13g2_antenna* $name]} continue
-      if {([string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dlygate* $name]) && ![string match clkload* [$inst getName]]} {
+      set master [$inst getMaster]
+      if {[string match sg13g2_antenna* [$master getName]]} continue
+      if {[passes_through $inst $pin]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
             dict set parent [[$out getNet] getName] $net
           }
         }
-      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-        incr sinks
-      } elseif {[[$inst getMaster] isBlock]} {
-        # A partition's clock pin has a branch of its own
+      } elseif {[$master isBlock]} {
+        # A partition's pin has a branch of its own
         set sinks -1000
+      } elseif {$pin ne "CLK" || [$master isSequential]} {
+        incr sinks
       }
     }
     if {$sinks > 0} {
@@ -373,13 +396,15 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+array set leaf_prefix {CLK eco_clock_leaf RESET_B eco_reset_leaf SCE eco_scan_enable_leaf}
 set leaf_count 0
-set clock_report {}
-foreach inst $new_flops {
-  set root [dict get $flop_clock [$inst getName]]
-  lassign [tree_leaves $root] leaves parent
+set tree_report {}
+proc join_tree {inst pin start} {
+  global block dbu fanout_limit leaf_prefix leaf_count tree_report new_insts report
+  set root [tree_root $start $pin]
+  lassign [tree_leaves $root $pin] leaves parent
   if {![llength $leaves]} {
-    error "apply.tcl: clock net [$root getName] reaches no register"
+    error "apply.tcl: net [$root getName] reaches no load for $pin"
   }
   set here [cell_center $inst]
   set best NULL
@@ -388,6 +413,7 @@ foreach inst $new_flops {
   set nearest_distance 1e12
   foreach leaf $leaves {
     set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
     set d [distance $here [cell_center [$driver getInst]]]
     if {$d < $nearest_distance} {
       set nearest $leaf
@@ -398,8 +424,15 @@ foreach inst $new_flops {
       set best_distance $d
     }
   }
+  if {$nearest eq "NULL"} {
+    set nearest $root
+  }
   if {$best eq "NULL" || $best_distance > 80 * $dbu} {
-    set above [dict get $parent [$nearest getName]]
+    if {[dict exists $parent [$nearest getName]]} {
+      set above [dict get $parent [$nearest getName]]
+    } else {
+      set above $nearest
+    }
     while {[live_loads $above] >= $fanout_limit} {
       if {![dict exists $parent [$above getName]]} {
         error "apply.tcl: no room in the tree of [$root getName] for a new leaf"
@@ -407,22 +440,31 @@ foreach inst $new_flops {
       set above [dict get $parent [$above getName]]
     }
     incr leaf_count
-    set buffer_master [[[$nearest getFirstOutput] getInst] getMaster]
-    set buffer [odb::dbInst_create $block $buffer_master eco_clock_leaf_$leaf_count]
-    set best [odb::dbNet_create $block eco_clock_leaf_net_$leaf_count]
+    set leaf_driver [$nearest getFirstOutput]
+    if {$leaf_driver ne "NULL" && [passes_through [$leaf_driver getInst] $pin]} {
+      set buffer_master [[$leaf_driver getInst] getMaster]
+    } else {
+      set buffer_master [master sg13g2_buf_4]
+    }
+    set name $leaf_prefix($pin)_$leaf_count
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set best [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $above
     [$buffer findITerm X] connect $best
     $buffer setLocation [expr {int([lindex $here 0])}] [expr {int([lindex $here 1])}]
     $buffer setPlacementStatus PLACED
     lappend new_insts $buffer
-    $best setSigType CLOCK
-    puts $report "new leaf buffer [$buffer getName] [$buffer_master getName] under [$above getName]"
+    if {$pin eq "CLK"} {
+      $best setSigType CLOCK
+    }
+    puts $report "new leaf buffer $name [$buffer_master getName] under [$above getName]"
   }
-  [$inst findITerm CLK] connect $best
-  dict lappend clock_report [$best getName] [$inst getName]
+  [$inst findITerm $pin] connect $best
+  dict lappend tree_report "$pin [$best getName]" [$inst getName]
 }
-dict for {leaf sinks} $clock_report {
-  puts $report "leaf $leaf: [llength $sinks] new registers, [live_loads [$block findNet $leaf]] loads"
+
+foreach entry $tree_pins {
+  join_tree {*}$entry
 }
 
 # --------------------------------------------------------------
@@ -484,7 +526,7 @@ set scan_enable [[$anchor findITerm SCE] getNet]
 set chain_net [[$anchor findITerm Q] getNet]
 foreach inst $segment {
   [$inst findITerm SCD] connect $chain_net
-  [$inst findITerm SCE] connect $scan_enable
+  join_tree $inst SCE $scan_enable
   set chain_net [[$inst findITerm Q] getNet]
 }
 $anchor_successor disconnect
@@ -517,7 +559,7 @@ puts $report "scan: [llength $segment] registers behind [$anchor getName] on $ch
 set base_report [open $::env(ECO_CHAIN_REPORT)]
 set lines [split [read $base_report] "\n"]
 close $base_report
-set chain_report [open $report_dir/scan_chains.txt w]
+set chain_report [open $eco_dir/scan_chains.txt w]
 set found_chain 0
 foreach line $lines {
   if {[regexp "^Scan chain '$chain_name' has (\\d+) cells \\((\\d+) bits\\)" $line -> cells bits]} {
@@ -541,6 +583,70 @@ foreach inst $segment {
   puts $chain_file [$inst getName]
 }
 close $chain_file
+
+dict for {key sinks} $tree_report {
+  lassign $key pin leaf
+  puts $report "$pin leaf $leaf: [llength $sinks] new pins, [live_loads [$block findNet $leaf]] loads"
+}
+
+# --------------------------------------------------------------
+# Fanout
+# --------------------------------------------------------------
+# The copied cones come without the new synthesis's buffers, and base
+# nets gain loads from them. Every net of a patch cell over the fanout
+# limit gets a sg13g2_buf_4 for each group of up to seven of its new
+# loads, grouped along x.
+set patch_cells {}
+foreach inst $new_insts {
+  dict set patch_cells [$inst getName] 1
+}
+set fanout_count 0
+set patch_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set patch_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $patch_nets {
+  if {[live_loads $net] <= $fanout_limit} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $patch_cells [$inst getName]]} {
+      lassign [cell_center $inst] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  while {[live_loads $net] > $fanout_limit && [llength $loads] > 1} {
+    set group [lrange $loads 0 6]
+    set loads [lrange $loads 7 end]
+    incr fanout_count
+    set buffer [odb::dbInst_create $block [master sg13g2_buf_4] eco_fanout_$fanout_count]
+    set branch [odb::dbNet_create $block eco_fanout_net_$fanout_count]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign $load lx ly iterm
+      set x [expr {$x + $lx / [llength $group]}]
+      set y [expr {$y + $ly / [llength $group]}]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+  }
+  if {[live_loads $net] > $fanout_limit} {
+    error "apply.tcl: net $name keeps [live_loads $net] loads"
+  }
+}
+puts $report "fanout buffers: $fanout_count"
 
 # --------------------------------------------------------------
 # Legal places
@@ -593,13 +699,15 @@ foreach inst $new_insts {
     }
   }
 }
+set touched_count 0
 foreach name [lsort [dict keys $reconnected]] {
   if {[$block findNet $name] ne "NULL"} {
     puts $touched $name
+    incr touched_count
   }
 }
 close $touched
-puts $report "cells added: [llength $new_insts], start cells moved: $moved, nets touched: [dict size $reconnected]"
+puts $report "cells added: [llength $new_insts], start cells moved: $moved, nets to route again: $touched_count"
 close $report
 puts [exec cat $eco_dir/apply_report.txt]
 if {$moved > 0} {

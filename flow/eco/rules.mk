@@ -62,7 +62,7 @@ ECO_FLOW       = $(FLOW_DIR)/eco
 ECO_LIBERTY    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_ENV        = env ECO_DIR=$(ECO_BUILD) PARTITION_VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-synth eco-patch eco-apply eco-route eco-final
+.PHONY: eco-synth eco-patch eco-apply eco-route eco-repair eco-final eco-timing
 
 # The new RTL is synthesized as the top always is, against the base's
 # partition views
@@ -95,14 +95,47 @@ eco-route: eco-apply
 	  bash -o pipefail -c '$(ECO_ENV) ROUTE_INPUT=$(ECO_BUILD)/patched.odb ROUTE_OUTPUT=$(ECO_BUILD)/routed.odb \
 	    ROUTE_NETS=$(ECO_BUILD)/nets_touched.txt $(OPENROAD) $(ECO_FLOW)/route.tcl 2>&1 | tee $(ECO_BUILD)/route.log'
 
-# Final views and stream-out as in the full flow, from the patched top
-eco-final: eco-route
-	$(STAGE) $(TOP_FINAL)/final.odb $(ECO_BUILD)/routed.odb $(TOP_FLOW)/final.tcl \
+# Hold repair on the extraction, in every mode, and the repair's nets
+# routed again. The new holdoff_cycles bits and the new scan segment
+# miss hold once routed (R28: -0.350 ns in func, -0.719 ns in shift).
+eco-repair: eco-route
+	$(STAGE) $(ECO_BUILD)/routed.spef $(ECO_BUILD)/routed.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/session.tcl -- \
+	  env EXTRACT_DB=$(ECO_BUILD)/routed.odb EXTRACT_SPEF=$(ECO_BUILD)/routed.spef PARTITION_VIEWS=$(ECO_VIEWS) \
+	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
+	$(STAGE) $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef $(ECO_FLOW)/repair.tcl \
+	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc \
+	  $(ECO_VIEW_FILES) -- \
+	  bash -o pipefail -c '$(ECO_ENV) REPAIR_INPUT=$(ECO_BUILD)/routed.odb REPAIR_SPEF=$(ECO_BUILD)/routed.spef \
+	    $(OPENROAD) $(ECO_FLOW)/repair.tcl 2>&1 | tee $(ECO_BUILD)/repair.log'
+	$(STAGE) $(ECO_BUILD)/repair_routed.odb $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/repair_nets.txt $(ECO_FLOW)/route.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) -- \
-	  bash -o pipefail -c 'env FINAL_INPUT=$(ECO_BUILD)/routed.odb PARTITION_VIEWS=$(ECO_VIEWS) \
+	  bash -o pipefail -c '$(ECO_ENV) ROUTE_INPUT=$(ECO_BUILD)/repaired.odb ROUTE_OUTPUT=$(ECO_BUILD)/repair_routed.odb \
+	    ROUTE_NETS=$(ECO_BUILD)/repair_nets.txt $(OPENROAD) $(ECO_FLOW)/route.tcl 2>&1 | tee $(ECO_BUILD)/repair_route.log'
+
+# Final views and stream-out as in the full flow, from the patched top
+eco-final: eco-repair
+	$(STAGE) $(TOP_FINAL)/final.odb $(ECO_BUILD)/repair_routed.odb $(TOP_FLOW)/final.tcl \
+	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) -- \
+	  bash -o pipefail -c 'env FINAL_INPUT=$(ECO_BUILD)/repair_routed.odb PARTITION_VIEWS=$(ECO_VIEWS) \
 	    $(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
 	    test -s $(TOP_BUILD)/final.log && ! $(SPEF_MESSAGES) $(TOP_BUILD)/final.log'
 	$(call top_stream)
+	$(STAGE) $(TOP_BUILD)/reports/eco_patch.png $(TOP_FINAL)/final.odb $(ECO_BUILD)/cells_added.txt \
+	  $(ECO_FLOW)/patch_window.py $(PARTITION_FLOW)/layout_image.py -- \
+	  bash -o pipefail -c 'env WINDOW="$$(python3 $(ECO_FLOW)/patch_window.py $(ECO_BUILD)/cells_added.txt)" \
+	    DEF_FILE=$(TOP_FINAL)/final.def IMAGE_FILE=$(TOP_BUILD)/reports/eco_patch.png \
+	    LEF_FILES="$(KIT_LEFS) $(CAPTURE_LEF) $(ECO_VIEWS)/raster_partition.lef" \
+	    LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp klayout -zz -r $(PARTITION_FLOW)/layout_image.py'
+
+# Extracted timing of every mode before and after the ECO, from the
+# base's and the final top's own extraction
+eco-timing: eco-final
+	$(STAGE) $(ECO_BUILD)/timing_final.txt $(TOP_FINAL)/final.odb $(ECO_BASE_DB) $(ECO_FLOW)/timing.tcl -- \
+	  bash -o pipefail -c 'env TIMING_DB=$(ECO_BASE_DB) TIMING_SPEF=$(BASE_TOP)/final.spef \
+	      TIMING_SUMMARY=$(ECO_BUILD)/timing_base.txt PARTITION_VIEWS=$(ECO_VIEWS) $(OPENROAD) $(ECO_FLOW)/timing.tcl && \
+	    env TIMING_DB=$(TOP_FINAL)/final.odb TIMING_SPEF=$(TOP_FINAL)/final.spef \
+	      TIMING_SUMMARY=$(ECO_BUILD)/timing_final.txt PARTITION_VIEWS=$(ECO_VIEWS) $(OPENROAD) $(ECO_FLOW)/timing.tcl'
+	python3 $(ECO_FLOW)/frozen_except.py $(ECO_BUILD) $(REPO_ROOT)/signoff/rasterizer.toml --check
 
 # --------------------------------------------------------------
 # Top abstract

@@ -27,7 +27,15 @@ if layer_properties:
 view.max_hier()
 view.zoom_fit()
 
-view.save_image(image_file, 1600, 800)
+# Close-up of a window in um (WINDOW = "x1 y1 x2 y2")
+width, height = 1600, 800
+window = os.environ.get("WINDOW", "").split()
+if window:
+    x1, y1, x2, y2 = (float(value) for value in window)
+    view.zoom_box(pya.DBox(x1, y1, x2, y2))
+    height = int(width * (y2 - y1) / (x2 - x1))
+
+view.save_image(image_file, width, height)
 
 if not os.path.exists(image_file):
     sys.exit(f"no image written to {image_file}")

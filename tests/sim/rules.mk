@@ -182,6 +182,7 @@ TOP_FINAL_CHAINS       = $(abspath $(dir $(TOP_FINAL_DB))../reports/scan_chains.
 # its list adds to the records
 ifeq ($(LAYOUT),eco)
 TOP_SCAN_INSERTS ?= $(TOP_BUILD)/eco/scan_chain.txt
+TOP_FINAL_CHAINS  = $(TOP_BUILD)/eco/scan_chains.txt
 else
 TOP_SCAN_INSERTS ?=
 endif
@@ -201,7 +202,9 @@ scan-inserts-fails:
 	mkdir -p $(SCAN_BUILD)/faults
 	awk 'NR == 1 { $$2 = $$2 + 1 } { print }' $(TOP_SCAN_INSERTS) > $(SCAN_BUILD)/faults/scan_chain_long.txt
 	! env NETLIST_DB=$(TOP_FINAL_DB) RECORD_FILE=$(SCAN_BUILD)/faults/long.chains \
-	  SCAN_INSERTS=$(SCAN_BUILD)/faults/scan_chain_long.txt $(OPENROAD) $(SIM_DIR)/scan_records.tcl
+	  SCAN_INSERTS=$(SCAN_BUILD)/faults/scan_chain_long.txt $(OPENROAD) $(SIM_DIR)/scan_records.tcl \
+	  > $(SCAN_BUILD)/faults/scan_chain_long.log 2>&1
+	grep -E 'lists [0-9]+ flops for [0-9]+' $(SCAN_BUILD)/faults/scan_chain_long.log
 	@echo "the records fail against a segment list one flop long, as they must"
 
 scan-sim-final-partition: $(DELAYED_CELLS)

@@ -46,7 +46,8 @@ if {[info exists ::env(SCAN_INSERTS)] && $::env(SCAN_INSERTS) ne ""} {
   set insert_file [open $::env(SCAN_INSERTS)]
   set insert_lines [split [string trim [read $insert_file]] "\n"]
   close $insert_file
-  lassign [lindex $insert_lines 0] insert_chain insert_count insert_after
+  # Split on spaces, since the names hold backslashes that list parsing drops
+  lassign [regexp -all -inline {\S+} [lindex $insert_lines 0]] insert_chain insert_count insert_after
   if {![regexp {^chain_([0-9]+)$} $insert_chain -> index] || ![dict exists $lengths $index]} {
     error "$::env(SCAN_INSERTS) names no recorded chain"
   }
