@@ -47,10 +47,14 @@ PARTITION_RTL   = $(REPO_ROOT)/rtl/partition $(REPO_ROOT)/rtl/common
         partition-cts partition-route partition-eco partition-final partition-views partition-check \
         partition-check-fails partition-clean
 
+PARTITION_FINAL = $(PARTITION_BUILD)/final
+BANK_LEF        = $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+BANK_GDS        = $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+EMPTY_CELLS     = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 ifeq ($(LAYOUT),eco)
 PARTITION_VIEWS := $(PARTITION_BUILD)/views-final
 export PARTITION_VIEWS
-PARTITION_FINAL = $(PARTITION_BUILD)/final
 
 partition-synth partition-floorplan partition-scan partition-pdn partition-place partition-cts partition-route \
 partition-eco partition-final partition-views:
@@ -95,11 +99,6 @@ partition-route: partition-cts
 
 # The stream-out reads the LEFs relative to the DEF's folder, so the
 # layer technology is written into the final folder itself.
-PARTITION_FINAL = $(PARTITION_BUILD)/final
-BANK_LEF        = $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
-BANK_GDS        = $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
-EMPTY_CELLS     = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-
 partition-eco: partition-route
 	$(STAGE) $(PARTITION_BUILD)/route.spef $(PARTITION_BUILD)/route.odb $(PARTITION_FLOW)/extract.tcl -- \
 	  env EXTRACT_DB=$(PARTITION_BUILD)/route.odb EXTRACT_SPEF=$(PARTITION_BUILD)/route.spef \

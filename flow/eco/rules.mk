@@ -123,7 +123,7 @@ eco-final: eco-repair
 	$(STAGE) $(TOP_BUILD)/reports/eco_patch.png $(TOP_FINAL)/final.odb $(ECO_BUILD)/cells_added.txt \
 	  $(ECO_FLOW)/patch_window.py $(PARTITION_FLOW)/layout_image.py -- \
 	  bash -o pipefail -c 'env WINDOW="$$(python3 $(ECO_FLOW)/patch_window.py $(ECO_BUILD)/cells_added.txt)" \
-	    DEF_FILE=$(TOP_FINAL)/final.def IMAGE_FILE=$(TOP_BUILD)/reports/eco_patch.png \
+	    HIGHLIGHT=$(ECO_BUILD)/cells_added.txt DEF_FILE=$(TOP_FINAL)/final.def IMAGE_FILE=$(TOP_BUILD)/reports/eco_patch.png \
 	    LEF_FILES="$(KIT_LEFS) $(CAPTURE_LEF) $(ECO_VIEWS)/raster_partition.lef" \
 	    LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp klayout -zz -r $(PARTITION_FLOW)/layout_image.py'
 

@@ -27,6 +27,27 @@ if layer_properties:
 view.max_hier()
 view.zoom_fit()
 
+# Cells named in HIGHLIGHT (lines of name, master, x and y in um) are
+# drawn as filled boxes on a layer of their own
+highlight = os.environ.get("HIGHLIGHT", "")
+if highlight:
+    cellview = view.active_cellview()
+    layout = cellview.layout()
+    marker = layout.layer(pya.LayerInfo(10000, 0, "patch"))
+    top = cellview.cell
+    for line in open(highlight):
+        fields = line.split()
+        if len(fields) < 4:
+            continue
+        x, y = float(fields[2]), float(fields[3])
+        top.shapes(marker).insert(pya.DBox(x - 2.0, y - 1.89, x + 2.0, y + 1.89))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "10000/0@1"
+    properties.fill_color = 0xff00cc
+    properties.frame_color = 0xff00cc
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
 # Close-up of a window in um (WINDOW = "x1 y1 x2 y2")
 width, height = 1600, 800
 window = os.environ.get("WINDOW", "").split()
