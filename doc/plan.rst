@@ -1184,9 +1184,10 @@ table.
        edge early and one edge late. The clear sweep after ``rst_smp_n``
        writes every word once and reads none.
    * - ``ahb``
-     - Back-to-back writes to each ``clk_smp`` register, readback,
-       unused addresses, and ``DRAIN`` commands while pending, while
-       running and during the clear sweep.
+     - Back-to-back writes to each ``clk_smp`` register, readback of all
+       32 bits of ``HOLDOFF``, unused addresses, and ``DRAIN`` commands
+       while pending, while running and during the clear sweep. Then the
+       holdoff checks given below.
    * - ``bist``
      - Instruction and data scans with Pause-IR, Pause-DR and Exit2
        excursions and captures without a shift, ``IDCODE``, then BIST of all
@@ -1196,8 +1197,9 @@ table.
        starts no access on any of the 20 macros before a ``START``, and the
        march after it takes a whole march time, reports no fail and makes
        exactly five reads and five writes of every word. Traffic follows
-       that must be drawn correctly on a cleared raster. ``tdo_enable`` is
-       checked in all 16 TAP states.
+       that must be drawn correctly on a cleared raster, and the first
+       record after the first exit is taken with ``HOLDOFF`` = 0xFFFFFFFF.
+       ``tdo_enable`` is checked in all 16 TAP states.
    * - ``bist_fault``
      - A stuck bit in one bank of one partition, reported by that fail
        flag alone, then two marches with a stuck bit in every bank at the
@@ -1209,6 +1211,61 @@ table.
 The 64N record time is measured at N = 1, 2, 4 and 8. The other values of
 N are checked for function by the ``random`` run and the case
 ``random_n3``.
+
+The holdoff checks send streams at N = 1 with ``PRETRIGGER`` = 0, in which
+every word lies on a row that depends on its place in the stream. A record
+that starts one word early or late therefore draws other rows, and the
+drain that follows shows it. The testbench derives the accepted trigger
+words from the rule of interface, section 3.2. A write of ``HOLDOFF`` is
+taken to be in force once a second write, which is held until the first
+handshake has ended, has completed, and no trigger is placed between the
+two. A holdoff of 0xFFFFFFFF lasts 42.9 s, so it is checked over a bounded
+window of 70,000 cycles after an accepted trigger. That window contains
+triggers 65,535, 65,536 and 65,540 cycles after it, and none of them may be
+accepted. The count is never brought to its saturation at 4,294,967,295 in
+simulation, which the reference model's self-test covers alone. The checks
+are given in the following table, with distances in ``clk_smp`` cycles
+from the last accepted trigger word.
+
+.. list-table:: Holdoff checks
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Stimulus and expected result
+   * - 65,540
+     - After ``rst_smp_n``, a trigger is taken, the triggers at 1,000,
+       32,768, 65,535 and 65,539 are held off and the trigger at 65,540 is
+       taken.
+   * - 0xFFFFFFFF
+     - Written at 2,000 and read back. The triggers at 65,535, 65,536,
+       65,539, 65,540, 65,541 and 69,000 are held off. The value that it
+       replaced, 65,540, would have taken the trigger at 65,540.
+   * - 0x00020000
+     - Written at 70,000 in the same holdoff. The trigger at 131,071 is held
+       off and the one at 131,072 is taken, so the count was not restarted
+       by the write.
+   * - Below the distance run
+     - 0xFFFFFFFF holds off the trigger at 3,000. Then 2,000 is written at
+       4,000, and the trigger at 5,000 is taken.
+   * - ``rst_smp_n``
+     - In mid-holdoff at 0xFFFFFFFF. The first trigger after the reset is
+       taken and the one 500 cycles later is held off.
+   * - ``hresetn``
+     - In mid-holdoff at 0xFFFFFFFF. Once the reset values have been sent,
+       ``HOLDOFF`` reads 0 and a trigger at 2,000 is taken. After a second
+       ``hresetn``, 4,000 written again holds off the trigger at 3,999 and
+       takes the one at 4,000, so the count ran on through the reset.
+   * - Across records
+     - 300 at N = 1. The triggers at 32, on the first word of the next
+       record, at 150 and at 299 are held off and the one at 300 is taken.
+   * - No record open
+     - 1,000 with ``ENABLE`` = 0 and a ``SINGLE`` sent about 370 cycles
+       after the record has ended. The trigger at 999 is held off and the
+       one at 1,000 is taken.
+   * - BIST exit
+     - In the ``bist`` run, 0xFFFFFFFF is written in BIST mode and the
+       trigger of the first record after the exit is taken.
 
 10.3 Gate level, mutants and coverage
 -------------------------------------
@@ -1226,7 +1283,8 @@ A simulation of the scan netlist shifts a pattern through every chain,
 from the scan inputs to the scan outputs, and checks each chain's length
 and content. It runs on the placed netlists in CI and on the final
 netlists of both levels, with the chain lengths taken from the databases'
-scan chain records. The TAP's ``tdo`` flop is launched on the falling edge
+scan chain records, to which the final top of release 1.4 adds its ECO's
+scan segment list (section 11.4). The TAP's ``tdo`` flop is launched on the falling edge
 of ``tck`` and is kept out of scan, since inside a chain of rising-edge
 flops it would pass data on in the same cycle. Its only load is the
 ``tdo`` port, which the tester reads directly. A short four-state
@@ -1284,14 +1342,14 @@ Release 1.4 widens ``HOLDOFF`` to 32 bits (interface, section 3.2) as a
 functional ECO on the signed-off layout of release 1.3. The partition,
 the floorplan, the top's pins and the routed wiring are kept, and only the
 patch's cells and nets are new. The figures of this section are those of
-the trial run R28 on a copy of release 1.3's build, and the release run
-records its own.
+the trial run R28 on a copy of release 1.3's build (run R27), and the
+release run records its own.
 
 11.1 Change
 -----------
 
-The RTL change touches the register file and capture control only. The
-partitions do not change. The changed logic is given in the following
+The RTL change touches the register file and capture control only, and
+the partitions do not change. The changed logic is given in the following
 table.
 
 .. table:: Changed registers and logic
@@ -1299,16 +1357,16 @@ table.
    =============================== ============ ===============================================
    Item                            Registers    Change
    =============================== ============ ===============================================
-   ``holdoff_cycles`` (``hclk``)   16 new       bits 31:16, loaded by the holdoff clock gate
+   ``holdoff_cycles`` (``hclk``)   16 new       bits 31:16, loaded through the holdoff clock gate
    ``transfer_config``             16 new       handshake word bits 64:49 (``HOLDOFF[31:16]``)
-   ``smp_config`` (``clk_smp``)    16 new       bits 64:49, loaded by the configuration gate
-   ``holdoff_count``               16 new      bits 31:16, saturating at 2^32 - 1
-   ``holdoff_count[15:0]``         16 changed   saturation now at the 32-bit value
-   record state                    46 changed   the trigger accept term, through the compare
+   ``smp_config`` (``clk_smp``)    16 new       bits 64:49, loaded through the configuration gate
+   ``holdoff_count``               16 new       bits 31:16, saturating at 2^32 - 1
+   ``holdoff_count[15:0]``         16 changed   saturation at the 32-bit value
+   record state                    62 changed   the trigger accept term, through the compare
    ``ahb_hrdata[31:16]``           16 outputs   read data of 0x0C
    =============================== ============ ===============================================
 
-The record state holds the registers that the accepted trigger loads:
+The record state holds the registers that an accepted trigger loads:
 ``triggered``, ``post_remaining``, ``start_address0`` and
 ``start_address1``, ``capture_active``, ``capture_half``, ``full``,
 ``record_spc0`` and ``record_spc1``, ``write_pointer``,
@@ -1321,25 +1379,26 @@ register is renamed.
 
 The start is release 1.3's layout of both levels, rebuilt by ``make
 base`` from release 1.3's commit (``aaaf331``) in ``build/base`` at 12
-threads, the thread count of its release run R27. The comparison
-``base-check`` holds 13 files of the base (the partition's GDS, DEF,
-netlist, SPEF, LEF and Liberty views and the top's GDS, DEF, netlist and
-SPEF) to the fingerprints of R27's build. GDS write times and SPEF dates
-are blanked, and every other byte counts. ``base-check-fails`` moves one
-cell of the top's DEF by one site, which must fail it. The partition of
-release 1.4 is the base's, so its GDS and abstract are release 1.3's.
+threads, the thread count of its release run R27, since the flow repeats
+exactly only at one thread count. ``base-check`` holds 13 files of the
+base to the fingerprints of R27's build: the partition's GDS, DEF,
+netlist, SPEF, LEF and three Liberty views, and the top's GDS, DEF,
+netlist and two SPEF files. GDS write times and SPEF dates are blanked,
+and every other byte counts. ``base-check-fails`` moves one cell of the
+top's DEF by one site, which must fail it. The partition of release 1.4
+is the base's, so its GDS and abstract are release 1.3's.
 
 11.3 Patch
 ----------
 
 The new RTL is synthesized as the top always is, against the base's
-partition views. ``flow/eco/eco_patch.py`` then compares the new
-netlist with the base top's by a random simulation of 32,768 patterns, in
-which registers, macros, partitions and ports of equal names share their
-values. Bits of one bus share a bias in each of most patterns, so that
-counts and fields also meet their largest and smallest values. Every input
-pin of a register, clock gate, macro or partition and every output port
-is compared with its namesake. Where they differ, or the register is new,
+partition views. ``flow/eco/eco_patch.py`` compares the new netlist with
+the base top's in a random simulation of 32,768 patterns, in which
+registers, macros, partitions and ports of equal names share their
+values. In most patterns the bits of one bus share a bias, so that counts
+and fields also meet their largest and smallest values. Every input pin
+of a register, clock gate, macro or partition and every output port is
+compared with its namesake. Where they differ, or the register is new,
 the new netlist's fan-in cone is copied back to nets that equal a base
 net in every pattern. A net whose cone reaches a new register is never
 taken as equal, so a widened function is always copied, and a net that is
@@ -1347,10 +1406,10 @@ nearly constant in the patterns (fewer than 48 ones or zeros) is never
 matched. Buffers of the new netlist are not copied. Three registers that
 the base's synthesis merged into a neighbour (``product_*[13]`` of lanes
 4 and 5 of the sample scaler) keep that neighbour, because their data,
-clock and reset equal its own. The equivalence check of sign-off then
-proves the whole patched netlist against the new synthesis.
+clock and reset equal its own. Sign-off's equivalence check then proves
+the whole patched netlist against the new synthesis.
 
-The patch adds and removes the cells of the following table (trial R28).
+The patch adds and removes the cells of the following table (R28).
 
 .. table:: Cells of the patch
 
@@ -1358,59 +1417,79 @@ The patch adds and removes the cells of the following table (trial R28).
    Kind                         Cells   Source
    ============================ ======= ===================================================
    scan flops                   64      the new registers, as ``sg13g2_sdfrbpq_1``
-   logic                        358     copied cones of the compare, the counter and the read data
+   logic                        358     cones of the compare, the counter, the record state and the read data
    ties                         16      reset pins of the new ``transfer_config`` bits
    output buffers               11      ``ahb_hrdata`` bits that a tie drove
-   clock leaf buffers           8       five ``sg13g2_buf_16`` and three ``sg13g2_buf_8``
-   added                        457
-   removed                      218     old cones, their repair buffers, ties and diodes
+   fanout buffers               22      patch nets over the fanout limit
+   clock leaf buffers           8       five ``sg13g2_buf_16``, three ``sg13g2_buf_8``
+   reset leaf buffers           8       ``sg13g2_buf_2``
+   scan enable leaf buffers     6       ``sg13g2_buf_2``
+   added by the patch           493
+   added by the hold repair     103     delay cells and buffers (section 11.5)
+   removed                      218     old cones, their repair buffers, 11 ties and 4 antenna diodes
    ============================ ======= ===================================================
 
 The sweep removes logic, buffers and ties of the base that drive nothing
 once the patch is connected, and the antenna diodes of the nets they
 leave. Registers, clock cells and macros are never removed.
 
-11.4 Placement and clock
-------------------------
+11.4 Placement, clock and scan
+------------------------------
 
 Every start cell is locked, and only patch cells move to free sites. Each
 new cell starts at the mean place of the cells on its data nets, and the
 detailed placer takes it to the nearest free sites. The top's slot is
-full near capture control, so the new register bits of ``holdoff_cycles``
-and ``transfer_config`` go to the free sites at the slot's east edge
-(x about 940 um), and the counter and ``smp_config`` bits beside the
-record state. In R28 the largest move from the first place was 148 um
-and no start cell moved.
+full near capture control, so the new cells go to free sites in the
+slot's north-east corner beside the register file, in the channel between
+the capture RAMs beside the record state, and at the slot's west edge. In
+R28 the largest move from the first place was 148 um and no start cell
+moved.
 
-A new register joins the leaf net of its clock's tree nearest to it that
-has room under the kit's fanout limit of 8. The holdoff gate's four
-leaves had four registers each and take four more, and one new leaf
-takes the rest. The configuration gate's leaves had six or seven loads,
-so two new leaves hang from a mid-level net with room. The transfer
-gate's eight leaves had seven loads and its trunk net is full, so two new
-leaves hang from the gate's output, one buffer level above the others.
-The counter bits join three leaves of the ``clk_smp`` slot tree and three
-new leaves below it. The new leaf buffers take the size of the nearest
-leaf's buffer. Timing after routing shows whether the one level less on
-the transfer gate's new leaves needs repair (section 11.6).
-
-11.5 Scan and routing
----------------------
+A new register's clock, reset and scan enable pins join the leaf net of
+their tree nearest to the register that has room under the kit's fanout
+limit of 8. Where no leaf within 80 um has room, a new leaf buffer of the
+nearest leaf's size hangs from the lowest net above that leaf with room.
+In R28 two of the holdoff gate's four leaves (four registers each) took
+four more, and a new leaf took the other eight. The configuration gate's
+leaves had six or seven loads and took six registers, and two new leaves
+under a mid-level net took the other ten. Five of the transfer gate's
+eight leaves (seven loads each) took one register each, and its trunk net
+is full, so two new leaves hang from the gate's output, one buffer level
+above the others, and take the other eleven. The counter bits joined four leaves of the ``clk_smp``
+slot tree and three new leaves, one of them a level above its
+neighbours. Every leaf and every net above one stays within 8 loads.
 
 The 64 new scan flops form one segment in nearest-neighbour order,
 inserted behind the base scan flop nearest to them whose output feeds
-its successor's scan input directly (``smp_config[42]`` on chain 7 in
-R28). Chain 7 grows by 64 bits, which its chain record and the chain
-report carry, and the scan shift simulation of the final netlist checks
-the new length.
+its successor's scan input directly (``smp_config[42]`` on chain 7).
+Chain 7 grows from 389 to 453 of the top's flops. The database's chain
+records are not extended, because its DEF writer stops on a scan record
+without a clock name and neither Tcl nor Python can set one. The
+segment's list (``scan_chain.txt``) and a chain report with chain 7's
+new length stand beside the records, and the scan shift simulation of
+the final netlist adds the list to the records and checks the new length
+(section 10.4).
+
+11.5 Routing and repair
+-----------------------
 
 The router may touch only the nets of new cells, the nets whose pins the
-patch changed and the nets of removed cells (680 in R28), which lose
+patch changed and the nets of removed cells (736 in R28), which lose
 their wiring and are routed again, and the nets whose wires lie over the
-sites that the new cells take, which the detailed router rips up. The
-bound on rerouted nets is 1,500, about twice the touched nets, because the
-first ECO round of the full flow (R24) rerouted 798 nets for 800 edits and
-its neighbours.
+sites that the new cells take, which the detailed router rips up. R28's
+routing ended with no violation after four passes and no antenna
+violation. The bound on rerouted nets is 1,500, about twice the touched
+nets, because the first ECO round of the full flow (R24) rerouted 798
+nets for 800 edits and their neighbours.
+
+The new ``holdoff_cycles`` bits take their data straight from the input
+buffers of ``ahb_hwdata``, where the base's bits have delay cells, and the
+new scan segment joins flops of four clock trees, so the routed patch
+missed hold by 0.350 ns in ``func`` and 0.719 ns in ``shift`` at the slow
+corner. A hold repair on the extraction, in every mode, adds delay cells
+and buffers only (103 in R28), every cell of the base and of the patch
+keeping its place and size, and the repair's 188 nets are routed again.
+Setup stayed at +0.145 ns.
 
 11.6 Goals
 ----------
@@ -1424,10 +1503,7 @@ the following table.
    Figure              Bound   Reason
    =================== ======= ================================================
    ``cells_moved``     0       no start cell moves
-   ``cells_added``     520     the patch's 457 cells and room for repair
-   ``cells_removed``   260     the sweep's 218 cells and room for repair
+   ``cells_added``     700     the patch's 493 cells and the repair's 103, with room
+   ``cells_removed``   260     the sweep's 214 start cells (diodes aside), with room
    ``nets_rerouted``   1,500   section 11.5
    =================== ======= ================================================
-
-Timing repair after the patch, where the extracted timing needs it, adds
-only cells and sizes, and every start cell stays locked.

@@ -193,7 +193,7 @@ def build_case(case):
     config = [
         model.acq_config(case.spc, case.pretrigger),
         model.scale_config(offset, gain),
-        case.holdoff,
+        model.holdoff_config(case.holdoff),
         case.drain1,
         case.records,
         words,

@@ -16,6 +16,7 @@ BANK_WORDS       = 1024
 SAMPLES_PER_WORD = 8
 COUNTER_MAX      = 0xFFFF
 COUNT_MASK       = 0xFFFF
+HOLDOFF_MAX      = 0xFFFFFFFF
 DRAIN_WORDS      = COLUMNS * ROWS // PARTITIONS
 
 MODE_CLEAR = 0
@@ -32,6 +33,12 @@ def acq_config(spc, pretrigger, enable=0):
 
 def scale_config(offset, gain):
     return (offset & 0xFF) | (gain & 0xFF) << 8
+
+
+def holdoff_config(cycles):
+    if not 0 <= cycles <= HOLDOFF_MAX:
+        raise ValueError(f"HOLDOFF of {cycles} cycles is outside 0 to {HOLDOFF_MAX}")
+    return cycles
 
 
 def drain_config(mode, shift):
@@ -91,14 +98,28 @@ class Capture:
 
     The caller decides when a record may start, which in the device
     depends on a free half. Every clk_smp cycle is pushed, also while no
-    record is open, so that the holdoff counts real cycles.
+    record is open, so that the holdoff counts real cycles. Long waits
+    with no record open can be passed over with idle().
     """
 
     def __init__(self, holdoff=0):
-        self.holdoff = holdoff
+        self.set_holdoff(holdoff)
         self.cycle = 0
         self.last_trigger = None
         self.open = False
+
+    def set_holdoff(self, holdoff):
+        """HOLDOFF as the clk_smp side holds it from the next pushed cycle on.
+
+        A write in mid-holdoff does not restart the count, and the reset
+        values that follow hresetn arrive here as set_holdoff(0).
+        """
+        self.holdoff = holdoff_config(holdoff)
+
+    def reset(self):
+        """rst_smp_n or a BIST exit: the open record is lost and the holdoff counts as passed."""
+        self.open = False
+        self.last_trigger = None
 
     def start(self, spc, pretrigger):
         self.words = record_words(spc)
@@ -108,10 +129,18 @@ class Capture:
         self.remaining = None
         self.open = True
 
-    def holdoff_passed(self):
+    def idle(self, cycles):
+        assert not self.open, "idle cycles are only skipped with no record open"
+        self.cycle += cycles
+
+    def holdoff_count(self):
+        """Count of the current cycle: 1 in the cycle after an accepted trigger word, saturating."""
         if self.last_trigger is None:
-            return True
-        return self.cycle - self.last_trigger >= self.holdoff
+            return HOLDOFF_MAX
+        return min(self.cycle - self.last_trigger, HOLDOFF_MAX)
+
+    def holdoff_passed(self):
+        return self.holdoff_count() >= self.holdoff
 
     def push(self, word, trigger):
         finished = None

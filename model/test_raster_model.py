@@ -129,6 +129,122 @@ def test_capture_holdoff():
     assert second == list(range(50, 82))
 
 
+def run_triggers(capture, last, triggers, enable=True):
+    """Pushes cycles up to last, each word equal to its cycle, with triggers on the listed cycles.
+
+    A record opens at once if none is open, and again after each record
+    ends while enable is set (N = 1, P = 0). Returns the trigger cycle of
+    every record that ends.
+    """
+    taken = []
+    if not capture.open:
+        capture.start(0, 0)
+    for cycle in range(capture.cycle, last):
+        if not capture.open and enable:
+            capture.start(0, 0)
+        record = capture.push(cycle, cycle in triggers)
+        if record:
+            assert record == list(range(record[0], record[0] + 32))
+            taken.append(record[0])
+    return taken
+
+
+def test_holdoff_count():
+    capture = model.Capture(holdoff=3)
+    assert capture.holdoff_count() == model.HOLDOFF_MAX
+
+    # trigger word in cycle 5, so cycle 6 counts 1 and cycle 9 counts 4
+    capture.start(0, 0)
+    for cycle in range(6):
+        capture.push(cycle, cycle == 5)
+    assert capture.holdoff_count() == 1
+    for cycle in range(6, 9):
+        capture.push(cycle, 0)
+    assert capture.holdoff_count() == 4
+
+
+def test_holdoff_across_records():
+    # 300 cycles span the record that ends in cycle 31 and the next one, which opens in cycle 32
+    capture = model.Capture(holdoff=300)
+    assert run_triggers(capture, 400, {0, 32, 150, 299, 300}) == [0, 300]
+
+    # the count also runs while no record is open
+    capture = model.Capture(holdoff=300)
+    assert run_triggers(capture, 40, {0}, enable=False) == [0]
+    capture.idle(200)
+    assert run_triggers(capture, 400, {299, 300}) == [300]
+
+
+def test_holdoff_above_16_bits():
+    # 65,540 = 0x10004: a trigger 65,539 cycles after the last is held off, one 65,540 after is not
+    capture = model.Capture(holdoff=65540)
+    triggers = {0, 1000, 65535, 65539, 65540, 131079, 131080}
+    assert run_triggers(capture, 131200, triggers) == [0, 65540, 131080]
+
+
+def test_holdoff_upper_bits_only():
+    # 0x00020000 = 131,072, with nothing in the lower 16 bits
+    capture = model.Capture(holdoff=0x00020000)
+    assert run_triggers(capture, 131200, {0, 65536, 65540, 131071, 131072}) == [0, 131072]
+
+
+def test_holdoff_saturates():
+    # 2^32 - 2 cycles after the last trigger is too early for 0xFFFFFFFF, 2^32 - 1 is enough
+    capture = model.Capture(holdoff=0xFFFFFFFF)
+    assert run_triggers(capture, 40, {0}, enable=False) == [0]
+    capture.idle(4294967290 - capture.cycle)
+    assert run_triggers(capture, 4294967330, {4294967294, 4294967295}, enable=False) == [4294967295]
+
+    # the count stops at 4,294,967,295 however long it runs
+    capture.idle(2 ** 33)
+    assert capture.holdoff_count() == 4294967295
+    assert capture.holdoff_passed()
+
+
+def test_holdoff_write_in_window():
+    # 0xFFFFFFFF written in cycle 2,000 holds off cycle 70,000, which 65,540 would have let through.
+    # 100,000 written in cycle 70,010 is measured from cycle 0, not from the write.
+    capture = model.Capture(holdoff=65540)
+    assert run_triggers(capture, 2000, {0}) == [0]
+    capture.set_holdoff(0xFFFFFFFF)
+    assert run_triggers(capture, 70010, {65540, 70000}) == []
+    capture.set_holdoff(100000)
+    assert run_triggers(capture, 100100, {99999, 100000}) == [100000]
+
+    # a value below the distance already run lets the next trigger through at once
+    capture = model.Capture(holdoff=0xFFFFFFFF)
+    assert run_triggers(capture, 4000, {0, 3000}) == [0]
+    capture.set_holdoff(2000)
+    assert run_triggers(capture, 5100, {5000}) == [5000]
+
+
+def test_holdoff_resets():
+    # rst_smp_n or a BIST exit in mid-holdoff: the next trigger is taken even at 0xFFFFFFFF
+    capture = model.Capture(holdoff=0xFFFFFFFF)
+    assert run_triggers(capture, 1000, {0, 500}) == [0]
+    capture.reset()
+    assert run_triggers(capture, 2000, {1510, 1800}) == [1510]
+
+    # hresetn leaves the count alone and brings HOLDOFF = 0 until the next write
+    capture.set_holdoff(0)
+    assert run_triggers(capture, 3000, {2500}) == [2500]
+    capture.set_holdoff(4000)
+    assert run_triggers(capture, 4000, set()) == []
+    capture.set_holdoff(0)
+    assert run_triggers(capture, 4500, set()) == []
+    capture.set_holdoff(4000)
+    assert run_triggers(capture, 6600, {6499, 6500}) == [6500]
+
+
+def test_holdoff_range():
+    for cycles in (-1, 0x1_0000_0000):
+        try:
+            model.Capture(holdoff=cycles)
+        except ValueError:
+            continue
+        raise AssertionError(f"HOLDOFF of {cycles} accepted")
+
+
 # ==============================================================
 # Segments and accumulation
 # ==============================================================
@@ -286,6 +402,8 @@ def test_register_fields():
     assert model.scale_config(0x12, 0x34) == 0x3412
     assert model.drain_config(1, 15) == 0xF1
     assert model.drain_fields(0x21) == (1, 2)
+    assert model.holdoff_config(65540) == 0x0001_0004
+    assert model.holdoff_config(0xFFFFFFFF) == 0xFFFF_FFFF
 
 
 # ==============================================================

@@ -25,7 +25,7 @@ module rasterizer_tb;
 
   localparam [31:0] MASK_ACQ_CONFIG   = 32'h0001FF07;
   localparam [31:0] MASK_SCALE        = 32'h0000FFFF;
-  localparam [31:0] MASK_HOLDOFF      = 32'h0000FFFF;
+  localparam [31:0] MASK_HOLDOFF      = 32'hFFFFFFFF;
   localparam [31:0] MASK_DRAIN_CONFIG = 32'h000000F1;
 
   localparam [31:0] COMMAND_SINGLE    = 32'h1;
@@ -210,7 +210,7 @@ module rasterizer_tb;
   // Watchdog
   initial begin
     real limit_us;
-    limit_us = 3000.0;
+    limit_us = 5000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog expired after %0.0f us", limit_us));
     finish_run();
@@ -239,19 +239,22 @@ module rasterizer_tb;
   // ============================================================
 
   bit [64:0] stream_queue[$];
+  longint    stream_taken;
   bit [63:0] periodic_word;
   bit        periodic_on;
   bit [63:0] idle_word;
 
   initial begin
-    periodic_on = 1'b0;
-    idle_word   = 64'h8080_8080_8080_8080;
+    periodic_on  = 1'b0;
+    idle_word    = 64'h8080_8080_8080_8080;
+    stream_taken = 0;
   end
 
   // Every input changes on the falling edge, away from the sampling edge
   always @(negedge clk_smp) begin
     if (stream_queue.size() > 0) begin
       {adc_trigger, adc_sample} = stream_queue.pop_front();
+      stream_taken = stream_taken + 1;
     end else if (periodic_on) begin
       adc_sample  = periodic_word;
       adc_trigger = 1'b1;
@@ -1257,7 +1260,12 @@ module rasterizer_tb;
       "backpressure": test_backpressure();
       "hazards":      test_hazards();
       "resets":       test_resets();
-      "ahb":          test_ahb();
+      // The holdoff streams share the register run, within the twelve runs that sign-off allows
+      "ahb": begin
+        test_ahb();
+        test_holdoff();
+      end
+      "holdoff":      test_holdoff();
       // Sign-off allows twelve runs, so the pause scans share this one, ahead of the marches that set DONE
       "bist": begin
         test_tap_pause();

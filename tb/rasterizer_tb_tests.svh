@@ -613,7 +613,7 @@
         while (ahb_busy)
           @(negedge hclk);
         ahb_abort = 1'b0;
-        ahb_write(REG_HOLDOFF, 32'h1234);
+        ahb_write(REG_HOLDOFF, 32'hA5A51234);
         repeat (2) @(negedge hclk);
         hresetn = 1'b1;
         @(negedge hclk);
@@ -920,7 +920,7 @@
     ahb_addr_list[0]  = REG_SCALE;
     ahb_wdata_list[0] = 32'h00001111;
     ahb_addr_list[1]  = REG_HOLDOFF;
-    ahb_wdata_list[1] = 32'h00002222;
+    ahb_wdata_list[1] = 32'h22222222;
     ahb_addr_list[2]  = REG_DRAIN_CONFIG;
     ahb_wdata_list[2] = 32'h00000030;
     for (int i = 0; i < 3; i++)
@@ -1393,6 +1393,229 @@
   endtask
 
   // ============================================================
+  // Holdoff
+  // ============================================================
+
+  // Streams run at N = 1 and P = 0 on the reset scale. Stream word k lies on row (37k + 9) mod 128,
+  // so a record that starts one word early or late draws other rows.
+  localparam longint HOLDOFF_LARGEST = 64'hFFFF_FFFF;
+
+  longint    holdoff_base;
+  longint    holdoff_triggers[$];
+  longint    holdoff_accepted[$];
+  longint    holdoff_change_start[$];
+  longint    holdoff_change_end[$];
+  bit [31:0] holdoff_change_value[$];
+
+  function automatic bit [63:0] holdoff_word(longint index);
+    int row;
+    row = int'((37 * index + 9) % 128);
+    return {8{8'(2 * row)}};
+  endfunction
+
+  // Index of the stream word on adc_sample
+  function automatic longint holdoff_position();
+    return stream_taken - holdoff_base - 1;
+  endfunction
+
+  task automatic holdoff_wait(longint index, string what);
+    if (holdoff_position() > index)
+      fail($sformatf("%s: bench reached stream word %0d at word %0d", what, index, holdoff_position()));
+    while (holdoff_position() < index)
+      @(negedge clk_smp);
+  endtask
+
+  // Stream of the given length with a trigger on each word of holdoff_triggers, sent once a record waits
+  task automatic holdoff_stream(longint length, string what);
+    int next;
+    bit trigger;
+    stream_wait_empty();
+    wait_status(STATUS_CAPTURING, STATUS_CAPTURING, 20000, {what, ": record waiting"});
+    holdoff_triggers.sort();
+    holdoff_change_start.delete();
+    holdoff_change_end.delete();
+    holdoff_change_value.delete();
+    @(negedge clk_smp);
+    #(1.0);
+    holdoff_base = stream_taken;
+    next = 0;
+    for (longint k = 0; k < length; k++) begin
+      trigger = (next < holdoff_triggers.size()) && (holdoff_triggers[next] == k);
+      if (trigger)
+        next = next + 1;
+      stream_queue.push_back({trigger, holdoff_word(k)});
+    end
+  endtask
+
+  // The second write is held until the handshake of the first has ended, so the value is in force
+  // at clk_smp from a word after start and by word finish
+  task automatic holdoff_settle(bit [31:0] address, bit [31:0] value, output longint start, output longint finish);
+    start = holdoff_position();
+    ahb_write(address, value);
+    ahb_write(address, value);
+    finish = holdoff_position();
+  endtask
+
+  task automatic holdoff_write(longint index, bit [31:0] value, string what);
+    longint start;
+    longint finish;
+    holdoff_wait(index, what);
+    holdoff_settle(REG_HOLDOFF, value, start, finish);
+    holdoff_change_start.push_back(start);
+    holdoff_change_end.push_back(finish);
+    holdoff_change_value.push_back(value);
+    expect_register(REG_HOLDOFF, 32'hFFFFFFFF, value, {what, ": read back"});
+  endtask
+
+  // hresetn at its minimum length. The first clk_smp write after it is held until the reset values
+  // have been sent, so HOLDOFF = 0 is in force by the end of that write.
+  task automatic holdoff_ahb_reset(longint index, string what);
+    longint start;
+    holdoff_wait(index, what);
+    start = holdoff_position();
+    pulse_ahb_reset(4);
+    repeat (2) @(negedge hclk);
+    ahb_write(REG_SCALE, 32'h00002000);
+    holdoff_change_start.push_back(start);
+    holdoff_change_end.push_back(holdoff_position());
+    holdoff_change_value.push_back(32'h0);
+    expect_register(REG_HOLDOFF, 32'hFFFFFFFF, 32'h0, {what, ": HOLDOFF after hresetn"});
+  endtask
+
+  // Trigger words that the holdoff rule accepts. Each stream starts with the holdoff passed, the count
+  // of a word is its distance from the last accepted trigger word up to 2^32 - 1, and every word that
+  // is not one of the 31 after an accepted trigger finds a record waiting.
+  function automatic void holdoff_expect(bit [31:0] first_holdoff, string what);
+    longint    last;
+    longint    count;
+    longint    word;
+    bit [31:0] holdoff;
+    holdoff_accepted.delete();
+    last = -1;
+    foreach (holdoff_triggers[i]) begin
+      word    = holdoff_triggers[i];
+      holdoff = first_holdoff;
+      foreach (holdoff_change_value[c]) begin
+        if (word > holdoff_change_start[c] && word <= holdoff_change_end[c])
+          fail($sformatf("%s: bench trigger on word %0d while HOLDOFF %0d crosses (words %0d to %0d)", what, word,
+                         holdoff_change_value[c], holdoff_change_start[c], holdoff_change_end[c]));
+        if (word > holdoff_change_end[c])
+          holdoff = holdoff_change_value[c];
+      end
+      if (last >= 0 && word <= last + 31)
+        continue;
+      if (last < 0 || word - last > HOLDOFF_LARGEST)
+        count = HOLDOFF_LARGEST;
+      else
+        count = word - last;
+      if (count >= longint'(holdoff)) begin
+        last = word;
+        holdoff_accepted.push_back(word);
+      end
+    end
+  endfunction
+
+  // Books a record for each accepted trigger word once the stream has been sent
+  task automatic holdoff_book(bit [31:0] first_holdoff, string what);
+    string words;
+    stream_wait_empty();
+    holdoff_expect(first_holdoff, what);
+    words = "";
+    foreach (holdoff_accepted[i]) begin
+      words = $sformatf("%s %0d", words, holdoff_accepted[i]);
+      record_words.delete();
+      for (int k = 0; k < 32; k++)
+        record_words.push_back(holdoff_word(holdoff_accepted[i] + k));
+      model_add_record(1, 8'd0, 8'd32, 1);
+    end
+    $display("INFO %s: records from trigger words%s", what, words);
+    wait_all_drawn({what, ": records drawn"});
+  endtask
+
+  // A full 2^32 - 1 holdoff takes 42.9 s at 100 MHz, so 0xFFFFFFFF is checked over the first 70,000
+  // words after an accepted trigger, across 2^16 and against the 65,540 that it replaced.
+  task automatic test_holdoff();
+    longint    first;
+    longint    second;
+    longint    start;
+    longint    finish;
+    int        count;
+
+    // 65,540 from rst_smp_n, which lets the first trigger through
+    set_scale(0, 32);
+    set_acquisition(1, 0, 1'b1);
+    ahb_write(REG_DRAIN_CONFIG, 32'h0);
+    ahb_write(REG_HOLDOFF, 32'd65540);
+    pulse_smp_reset(4);
+    after_smp_reset("holdoff 65,540");
+    expect_register(REG_HOLDOFF, 32'hFFFFFFFF, 32'd65540, "HOLDOFF 65,540 read back");
+
+    // Trigger words 65,539 and 65,540 after word 0. Then 0xFFFFFFFF written in mid-holdoff, and
+    // 0x00020000 written in mid-holdoff and counted from the last accepted trigger, not from the write.
+    // Then a value below the distance already run lets the next trigger through.
+    first  = 65540;
+    second = first + 131072;
+    holdoff_triggers = '{0, 1000, 32768, 65535, 65539, first,
+                         first + 32, first + 33, first + 1000, first + 65535, first + 65536,
+                         first + 65539, first + 65540, first + 65541, first + 69000,
+                         first + 100000, first + 131071, second, second + 3000, second + 5000};
+    holdoff_stream(second + 5100, "long holdoff");
+    holdoff_write(first + 2000, 32'hFFFFFFFF, "HOLDOFF 0xFFFFFFFF in mid-holdoff");
+    holdoff_write(first + 70000, 32'h00020000, "HOLDOFF 0x00020000 in mid-holdoff");
+    holdoff_write(second + 100, 32'hFFFFFFFF, "HOLDOFF 0xFFFFFFFF after a trigger");
+    holdoff_write(second + 4000, 32'd2000, "HOLDOFF 2,000 after 4,000 words");
+    holdoff_book(32'd65540, "long holdoff");
+    drain_and_check(0, 0, "long holdoff frame");
+
+    // rst_smp_n in mid-holdoff at 0xFFFFFFFF
+    holdoff_triggers = '{0, 1000};
+    holdoff_stream(1600, "rst_smp_n in mid-holdoff");
+    holdoff_write(200, 32'hFFFFFFFF, "HOLDOFF 0xFFFFFFFF before rst_smp_n");
+    holdoff_wait(1400, "rst_smp_n in mid-holdoff");
+    holdoff_expect(32'd2000, "rst_smp_n in mid-holdoff");
+    read_record_count(count);
+    if (count != model_records + holdoff_accepted.size())
+      fail($sformatf("rst_smp_n in mid-holdoff: RECORD_COUNT %0d before the reset, expected %0d", count,
+                     model_records + holdoff_accepted.size()));
+    holdoff_wait(1500, "rst_smp_n in mid-holdoff");
+    pulse_smp_reset(4);
+    stream_wait_empty();
+    after_smp_reset("rst_smp_n in mid-holdoff");
+    expect_register(REG_HOLDOFF, 32'hFFFFFFFF, 32'hFFFFFFFF, "HOLDOFF kept through rst_smp_n");
+
+    // The first trigger after rst_smp_n is taken at 0xFFFFFFFF. hresetn in mid-holdoff then brings
+    // HOLDOFF = 0. A second hresetn after a trigger leaves the count running, so 4,000 written after
+    // it holds off word 5,999 and takes word 6,000.
+    holdoff_triggers = '{0, 500, 2000, 5999, 6000};
+    holdoff_stream(6100, "hresetn in mid-holdoff");
+    holdoff_ahb_reset(1000, "hresetn in mid-holdoff at 0xFFFFFFFF");
+    holdoff_wait(2100, "hresetn in mid-holdoff");
+    set_acquisition(1, 0, 1'b1);
+    holdoff_write(2200, 32'd4000, "HOLDOFF 4,000 before hresetn");
+    holdoff_ahb_reset(3500, "hresetn in mid-holdoff at 4,000");
+    holdoff_write(4500, 32'd4000, "HOLDOFF 4,000 after hresetn");
+    holdoff_book(32'hFFFFFFFF, "hresetn in mid-holdoff");
+
+    // 300 across the end of one record and the start of the next, then 1,000 across a wait with no
+    // record open until a SINGLE
+    set_acquisition(1, 0, 1'b1);
+    ahb_write(REG_HOLDOFF, 32'd300);
+    smp_wait(400);
+    holdoff_triggers = '{0, 32, 150, 299, 300, 1299, 1300};
+    holdoff_stream(1400, "holdoff across records");
+    holdoff_wait(100, "holdoff across records");
+    holdoff_settle(REG_ACQ_CONFIG, 32'h0, start, finish);
+    if (finish >= 300)
+      fail($sformatf("holdoff across records: ENABLE = 0 in force by word %0d, after word 300", finish));
+    holdoff_write(400, 32'd1000, "HOLDOFF 1,000 with no record open");
+    holdoff_wait(700, "holdoff across records");
+    ahb_write(REG_COMMAND, COMMAND_SINGLE);
+    holdoff_book(32'd300, "holdoff across records");
+    drain_and_check(0, 0, "holdoff frame after the resets");
+    ahb_write(REG_HOLDOFF, 32'h0);
+  endtask
+
+  // ============================================================
   // Memory BIST
   // ============================================================
 
@@ -1477,6 +1700,9 @@
     readout_relax   = 1'b0;
     set_acquisition(1, 0, 1'b0);
 
+    // The largest HOLDOFF across the exit, after which the first trigger must still be taken
+    ahb_write(REG_HOLDOFF, 32'hFFFFFFFF);
+
     // Full march
     mbist_march(status, "full march");
     if (status[23:4] != 20'h0)
@@ -1509,6 +1735,7 @@
     collect_drain(drain_start, 40000, "drain after BIST exit");
     model_drain(0, 0);
     check_frame_records("drain after BIST exit");
+    ahb_write(REG_HOLDOFF, 32'h0);
 
     // TAP reset in mid-march, early enough that the capture RAM march is cut short as well
     mbist_enter("second BIST");
