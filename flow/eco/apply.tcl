@@ -3,6 +3,7 @@
 # ==============================================================
 
 source [file join [file dirname [info script]] .. rasterizer session.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
 set eco_dir $::env(ECO_DIR)
 open_stage $::env(ECO_BASE)
@@ -18,7 +19,7 @@ set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-remove_fillers
+open_routing_window
 
 proc master {name} {
   set found [$::db findMaster $name]
@@ -714,3 +715,15 @@ if {$moved > 0} {
   error "apply.tcl: $moved start cells moved"
 }
 write_db $eco_dir/patched.odb
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+set route_list {}
+set list_file [open $eco_dir/nets_touched.txt]
+while {[gets $list_file name] >= 0} {
+  lappend route_list $name
+}
+close $list_file
+route_window $route_list routed
+write_db $eco_dir/routed.odb

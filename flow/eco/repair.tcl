@@ -3,6 +3,7 @@
 # ==============================================================
 
 source [file join [file dirname [info script]] .. rasterizer session.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
 set eco_dir $::env(ECO_DIR)
 set repair_spef $::env(REPAIR_SPEF)
@@ -55,7 +56,7 @@ proc mode_line {mode label} {
 # delay cells, and the new scan segment joins flops of four clock
 # trees. The margin is the full flow's ECO margin.
 set hold_margin_ns 0.08
-remove_fillers
+open_routing_window
 foreach mode {func shift capture mbist} {
   load_mode $mode
   puts $summary [mode_line $mode before]
@@ -117,3 +118,5 @@ puts [exec cat $eco_dir/repair_summary.txt]
 global_connect
 connect_supplies
 write_db $eco_dir/repaired.odb
+route_window [lsort [dict keys $touched]] repair_routed
+write_db $eco_dir/repair_routed.odb

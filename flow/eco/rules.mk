@@ -62,7 +62,7 @@ ECO_FLOW       = $(FLOW_DIR)/eco
 ECO_LIBERTY    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_ENV        = env ECO_DIR=$(ECO_BUILD) PARTITION_VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-synth eco-patch eco-apply eco-route eco-repair eco-final eco-timing
+.PHONY: eco-synth eco-patch eco-apply eco-repair eco-final eco-timing
 
 # The new RTL is synthesized as the top always is, against the base's
 # partition views
@@ -82,35 +82,28 @@ eco-patch: eco-synth
 	      --liberty $(ECO_LIBERTY) --ignore-port "scan_out*" \
 	      --patch $(ECO_BUILD)/patch.txt --report $(ECO_BUILD)/patch_report.txt'
 
+# The patch, its places and its routing in one session, since the
+# global router plans only the nets edited inside its session
 eco-apply: eco-patch
-	$(STAGE) $(ECO_BUILD)/patched.odb $(ECO_BUILD)/patch.txt $(ECO_BASE_DB) $(ECO_FLOW)/apply.tcl \
+	$(STAGE) $(ECO_BUILD)/routed.odb $(ECO_BUILD)/patch.txt $(ECO_BASE_DB) $(ECO_FLOW)/apply.tcl $(ECO_FLOW)/routing.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) $(BASE_BUILD)/rasterizer/reports/scan_chains.txt -- \
 	  bash -o pipefail -c '$(ECO_ENV) ECO_BASE=$(ECO_BASE_DB) ECO_PATCH=$(ECO_BUILD)/patch.txt \
 	    ECO_CHAIN_REPORT=$(BASE_BUILD)/rasterizer/reports/scan_chains.txt \
 	    $(OPENROAD) $(ECO_FLOW)/apply.tcl 2>&1 | tee $(ECO_BUILD)/apply.log'
 
-eco-route: eco-apply
-	$(STAGE) $(ECO_BUILD)/routed.odb $(ECO_BUILD)/patched.odb $(ECO_BUILD)/nets_touched.txt $(ECO_FLOW)/route.tcl \
-	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) -- \
-	  bash -o pipefail -c '$(ECO_ENV) ROUTE_INPUT=$(ECO_BUILD)/patched.odb ROUTE_OUTPUT=$(ECO_BUILD)/routed.odb \
-	    ROUTE_NETS=$(ECO_BUILD)/nets_touched.txt $(OPENROAD) $(ECO_FLOW)/route.tcl 2>&1 | tee $(ECO_BUILD)/route.log'
-
-# Hold repair on the extraction, in every mode, and the repair's nets
-# routed again. The new holdoff_cycles bits and the new scan segment
-# miss hold once routed (R28: -0.350 ns in func, -0.719 ns in shift).
-eco-repair: eco-route
+# Hold repair on the extraction, in every mode, with the repair's nets
+# routed again in the same session. The new holdoff_cycles bits and the
+# new scan segment miss hold once routed (R28: -0.350 ns in func,
+# -0.719 ns in shift).
+eco-repair: eco-apply
 	$(STAGE) $(ECO_BUILD)/routed.spef $(ECO_BUILD)/routed.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/session.tcl -- \
 	  env EXTRACT_DB=$(ECO_BUILD)/routed.odb EXTRACT_SPEF=$(ECO_BUILD)/routed.spef PARTITION_VIEWS=$(ECO_VIEWS) \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
-	$(STAGE) $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef $(ECO_FLOW)/repair.tcl \
-	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc \
-	  $(ECO_VIEW_FILES) -- \
+	$(STAGE) $(ECO_BUILD)/repair_routed.odb $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef $(ECO_FLOW)/repair.tcl \
+	  $(ECO_FLOW)/routing.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
+	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(ECO_VIEW_FILES) -- \
 	  bash -o pipefail -c '$(ECO_ENV) REPAIR_INPUT=$(ECO_BUILD)/routed.odb REPAIR_SPEF=$(ECO_BUILD)/routed.spef \
 	    $(OPENROAD) $(ECO_FLOW)/repair.tcl 2>&1 | tee $(ECO_BUILD)/repair.log'
-	$(STAGE) $(ECO_BUILD)/repair_routed.odb $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/repair_nets.txt $(ECO_FLOW)/route.tcl \
-	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) -- \
-	  bash -o pipefail -c '$(ECO_ENV) ROUTE_INPUT=$(ECO_BUILD)/repaired.odb ROUTE_OUTPUT=$(ECO_BUILD)/repair_routed.odb \
-	    ROUTE_NETS=$(ECO_BUILD)/repair_nets.txt $(OPENROAD) $(ECO_FLOW)/route.tcl 2>&1 | tee $(ECO_BUILD)/repair_route.log'
 
 # Final views and stream-out as in the full flow, from the patched top
 eco-final: eco-repair

@@ -1,0 +1,76 @@
+# ==============================================================
+# routing.tcl  incremental routing of an ECO session's edits
+# ==============================================================
+# The global router plans only the nets that a session edits between
+# its start and end of incremental routing, so a stage opens the window
+# before its first edit. A window opened in a later session plans
+# nothing (trial R28 left 600 nets open that way).
+
+proc open_routing_window {} {
+  set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
+  set_global_routing_layer_adjustment Metal1    0.40
+  set_global_routing_layer_adjustment Metal2    0.25
+  set_global_routing_layer_adjustment Metal3    0.15
+  set_global_routing_layer_adjustment Metal4    0.10
+  set_global_routing_layer_adjustment Metal5    0.05
+  set_global_routing_layer_adjustment TopMetal1 0.15
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Every net of the list loses its wires and is routed again, with the
+# antenna rounds of the full flow's ECO, and the stage stops on any
+# routing violation
+proc route_window {nets name} {
+  global eco_dir
+  set block [ord::get_db_block]
+  set count 0
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  puts "$name: $count nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/${name}_congestion.rpt
+
+  set drc_report $eco_dir/${name}_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set round 0
+  while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas sg13g2_antennanp -allow_congestion
+    detailed_route -output_drc $drc_report -verbose 1
+    incr round
+  }
+  check_antennas -report_file $eco_dir/${name}_antennas.txt
+
+  set drc_file [open $drc_report]
+  set markers [regexp -all {violation type} [read $drc_file]]
+  close $drc_file
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  connect_supplies
+  check_placement -verbose
+  if {$markers > 0} {
+    write_db $eco_dir/${name}_violations.odb
+    error "$name: $markers routing violations, see $drc_report"
+  }
+
+  # Every net of the list must have wiring again
+  set open 0
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+      incr open
+      if {$open <= 5} {
+        puts "$name: net [$net getName] has no wiring"
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$name: $open nets have no wiring"
+  }
+}
