@@ -9,7 +9,9 @@ Carnedd-RAW rasterizer: design review
 This table takes the findings of "Design review of the architecture
 plan", each with its failing case and the fix that the plan took, and adds
 five cases, S1 to S5, found in a later reading of the fixed plan for this
-design. Each is fixed in this design. Section numbers refer to
+design, and seven, E1 to E7, found in a reading of the functional ECO of
+release 1.4 (specification, section 11) against the outputs of its trial
+run R28. Each is fixed in this design. Section numbers refer to
 "Carnedd-RAW rasterizer: specification" and, where marked, to
 "Carnedd-RAW rasterizer: interface".
 
@@ -289,3 +291,70 @@ findings of that review are given in the following table.
        pins through via stacks, and ``VDDARRAY!`` joins ``VDD``.
      - sign-off ``grid`` and ``ir`` of the top
      - passed in R11 (sign-off ``grid`` and ``ir``, whole run); passed in R18, R22 and R27 from a clean checkout, and in R24
+   * - E1
+     - The scan records read the first line of the ECO's segment list as a
+       Tcl list, which drops the backslashes of the anchor's name
+       (``smp_config\[42\]``), so the final top's records stop with the
+       anchor "not on chain_7". The test with a list one flop long failed
+       for that reason and not for its count.
+     - high
+     - The line is split on spaces, and ``scan-inserts-fails`` looks for
+       the count message (``lists 64 flops for 65``).
+     - ``scan-sim-final-top`` and ``scan-inserts-fails``
+     - RELEASE_E1
+   * - E2
+     - The patched top broke the fanout limit of 8 on 13 pins, up to 35:
+       the new registers' resets joined the reset roots (``smp_reset_n``
+       from 1 load to 33, ``hreset_n`` to 17), all 64 scan enables one
+       leaf (5 loads to 69), and copied nets came without the new
+       synthesis's buffers.
+     - high
+     - Resets and scan enables join their buffer trees at leaves with room,
+       as clocks do, and every patch net over the limit gets a buffer for
+       each group of up to seven new loads (section 11.4).
+     - sign-off ``electrical`` of the top (fanout)
+     - passed on the trial R28 (37 of 37, no fanout violation); RELEASE_E2
+   * - E3
+     - Sections 10.4 and 11 said that the chain record carries the 64 new
+       bits, while the ECO leaves the records and writes a segment list. The
+       updated chain report was written where the full flow's scan stage
+       writes its own.
+     - medium
+     - Sections 10.4 and 11.4 give the records with the segment list, and
+       the chain report is written in the ECO's build folder.
+     - ``scan-sim-final-top``
+     - RELEASE_E3
+   * - E4
+     - The table of changed logic gave 46 registers of record state, where
+       the patch report and the section's own list give 62.
+     - low
+     - The table gives 62.
+     - reading of section 11.1 against the patch report
+     - corrected in section 11.1 (R28 patch report, 78 changed register pins)
+   * - E5
+     - Section 11.4 said that all four holdoff gate leaves took four more
+       registers and the counter bits joined three leaves. In R28 two
+       leaves took four each and a new leaf took eight, and the counter bits
+       joined four leaves, one new leaf sitting a level above its
+       neighbours.
+     - low
+     - Section 11.4 gives the trial's leaves.
+     - reading of section 11.4 against the apply report
+     - corrected in section 11.4 (R28 apply report)
+   * - E6
+     - The apply report counted 883 touched nets, the list of nets to route
+       again 680, and the bound of 1,500 rerouted nets rested on 680.
+     - low
+     - The report gives the count of the routed list (736 after E2's
+       buffers), which section 11.5 states.
+     - apply report of the trial
+     - corrected in R28 (736 nets in the report, the list and the route log)
+   * - E7
+     - The integration notes still gave chain 7 as 389 top flip-flops and
+       1,350 shift bits, where the ECO makes it 453 and 1,414, the longest
+       chain.
+     - low
+     - Integration notes, section 5, give the new lengths.
+     - ``scan-sim-final-top`` (chain 7 length from the records and the list)
+     - RELEASE_E7
+

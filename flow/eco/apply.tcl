@@ -194,7 +194,10 @@ foreach entry $ports {
 # --------------------------------------------------------------
 # Logic, buffers and ties of the base that now drive nothing go, and
 # with them the antenna diodes on the nets they leave. Registers,
-# clock cells and macros stay whatever they drive.
+# clock cells and macros stay whatever they drive. The cells are only
+# disconnected here and destroyed once routed, since a cell destroyed
+# inside the router's incremental window stops its antenna repair
+# (trial R28, a crash in setDiodeLoc).
 proc live_loads {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -205,7 +208,34 @@ proc live_loads {net} {
   return $count
 }
 
+proc disconnect_signals {inst} {
+  global dead_insts
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  lappend dead_insts $inst
+}
+
+proc destroy_removed {} {
+  global dead_insts dead_net_names
+  set block [ord::get_db_block]
+  foreach inst $dead_insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach name $dead_net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "removed cells destroyed: [llength $dead_insts]"
+}
+
 set removed {}
+set dead_insts {}
+set dead_net_names {}
 set sweep 1
 while {$sweep} {
   set sweep 0
@@ -234,7 +264,7 @@ while {$sweep} {
       }
     }
     dict set removed [$inst getName] [[$inst getMaster] getName]
-    odb::dbInst_destroy $inst
+    disconnect_signals $inst
     foreach net $nets {
       dict set reconnected [$net getName] 1
     }
@@ -251,11 +281,14 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
       dict set removed [$inst getName] [[$inst getMaster] getName]
-      odb::dbInst_destroy $inst
+      disconnect_signals $inst
     }
   }
   if {[llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+    lappend dead_net_names [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr dead_nets
   }
 }
@@ -702,7 +735,8 @@ foreach inst $new_insts {
 }
 set touched_count 0
 foreach name [lsort [dict keys $reconnected]] {
-  if {[$block findNet $name] ne "NULL"} {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
     puts $touched $name
     incr touched_count
   }
@@ -725,5 +759,5 @@ while {[gets $list_file name] >= 0} {
   lappend route_list $name
 }
 close $list_file
-route_window $route_list routed
+route_window $route_list routed destroy_removed
 write_db $eco_dir/routed.odb

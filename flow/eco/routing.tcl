@@ -21,7 +21,7 @@ proc open_routing_window {} {
 # Every net of the list loses its wires and is routed again, with the
 # antenna rounds of the full flow's ECO, and the stage stops on any
 # routing violation
-proc route_window {nets name} {
+proc route_window {nets name {before_fill {}}} {
   global eco_dir
   set block [ord::get_db_block]
   set count 0
@@ -46,23 +46,29 @@ proc route_window {nets name} {
   }
   check_antennas -report_file $eco_dir/${name}_antennas.txt
 
+  # Violations that the session leaves are routed again by the full
+  # flow's reroute.tcl in a session of its own (rules.mk)
   set drc_file [open $drc_report]
   set markers [regexp -all {violation type} [read $drc_file]]
   close $drc_file
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  connect_supplies
-  check_placement -verbose
+  if {$before_fill ne ""} {
+    uplevel #0 $before_fill
+  }
   if {$markers > 0} {
     write_db $eco_dir/${name}_violations.odb
     error "$name: $markers routing violations, see $drc_report"
   }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  connect_supplies
+  check_placement -verbose
 
   # Every net of the list must have wiring again
   set open 0
   foreach net_name $nets {
     set net [$block findNet $net_name]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} {
       incr open
       if {$open <= 5} {

@@ -82,14 +82,21 @@ eco-patch: eco-synth
 	      --liberty $(ECO_LIBERTY) --ignore-port "scan_out*" \
 	      --patch $(ECO_BUILD)/patch.txt --report $(ECO_BUILD)/patch_report.txt'
 
+# $(call eco_reroute,NAME) routes the violations that a stage's session
+# left in NAME_violations.odb again, in a session of its own, as the full
+# flow's routing stage does, and writes NAME.odb
+eco_reroute = env REROUTE_INPUT=$(ECO_BUILD)/$(1)_violations.odb REROUTE_OUTPUT=$(ECO_BUILD)/$(1).odb REROUTE_DRC=$(ECO_BUILD)/$(1)_drc.rpt PARTITION_VIEWS=$(ECO_VIEWS) $(OPENROAD) $(TOP_FLOW)/reroute.tcl 2>&1 | tee -a $(ECO_BUILD)/$(1)_reroute.log
+
 # The patch, its places and its routing in one session, since the
 # global router plans only the nets edited inside its session
 eco-apply: eco-patch
-	$(STAGE) $(ECO_BUILD)/routed.odb $(ECO_BUILD)/patch.txt $(ECO_BASE_DB) $(ECO_FLOW)/apply.tcl $(ECO_FLOW)/routing.tcl \
+	$(STAGE) $(ECO_BUILD)/routed.odb $(ECO_BUILD)/patch.txt $(ECO_BASE_DB) $(ECO_FLOW)/apply.tcl $(ECO_FLOW)/routing.tcl $(TOP_FLOW)/reroute.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(ECO_VIEW_FILES) $(BASE_BUILD)/rasterizer/reports/scan_chains.txt -- \
-	  bash -o pipefail -c '$(ECO_ENV) ECO_BASE=$(ECO_BASE_DB) ECO_PATCH=$(ECO_BUILD)/patch.txt \
+	  bash -o pipefail -c 'rm -f $(ECO_BUILD)/routed_violations.odb; \
+	    $(ECO_ENV) ECO_BASE=$(ECO_BASE_DB) ECO_PATCH=$(ECO_BUILD)/patch.txt \
 	    ECO_CHAIN_REPORT=$(BASE_BUILD)/rasterizer/reports/scan_chains.txt \
-	    $(OPENROAD) $(ECO_FLOW)/apply.tcl 2>&1 | tee $(ECO_BUILD)/apply.log'
+	    $(OPENROAD) $(ECO_FLOW)/apply.tcl 2>&1 | tee $(ECO_BUILD)/apply.log || \
+	    { test -f $(ECO_BUILD)/routed_violations.odb && $(call eco_reroute,routed); }'
 
 # Hold repair on the extraction, in every mode, with the repair's nets
 # routed again in the same session. The new holdoff_cycles bits and the
@@ -100,10 +107,12 @@ eco-repair: eco-apply
 	  env EXTRACT_DB=$(ECO_BUILD)/routed.odb EXTRACT_SPEF=$(ECO_BUILD)/routed.spef PARTITION_VIEWS=$(ECO_VIEWS) \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
 	$(STAGE) $(ECO_BUILD)/repair_routed.odb $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef $(ECO_FLOW)/repair.tcl \
-	  $(ECO_FLOW)/routing.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
+	  $(ECO_FLOW)/routing.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
 	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(ECO_VIEW_FILES) -- \
-	  bash -o pipefail -c '$(ECO_ENV) REPAIR_INPUT=$(ECO_BUILD)/routed.odb REPAIR_SPEF=$(ECO_BUILD)/routed.spef \
-	    $(OPENROAD) $(ECO_FLOW)/repair.tcl 2>&1 | tee $(ECO_BUILD)/repair.log'
+	  bash -o pipefail -c 'rm -f $(ECO_BUILD)/repair_routed_violations.odb; \
+	    $(ECO_ENV) REPAIR_INPUT=$(ECO_BUILD)/routed.odb REPAIR_SPEF=$(ECO_BUILD)/routed.spef \
+	    $(OPENROAD) $(ECO_FLOW)/repair.tcl 2>&1 | tee $(ECO_BUILD)/repair.log || \
+	    { test -f $(ECO_BUILD)/repair_routed_violations.odb && $(call eco_reroute,repair_routed); }'
 
 # Final views and stream-out as in the full flow, from the patched top
 eco-final: eco-repair

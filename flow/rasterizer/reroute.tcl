@@ -28,6 +28,9 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # and the same two Metal5 shorts twice in run R26. A session of its own
 # plans them on the routed database and cleared both in one pass.
 set drc_report $report_dir/route_drc.rpt
+if {[info exists ::env(REROUTE_DRC)]} {
+  set drc_report $::env(REROUTE_DRC)
+}
 set drc_file [open $drc_report]
 set drc_text [read $drc_file]
 close $drc_file
