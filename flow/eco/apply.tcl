@@ -574,8 +574,8 @@ $anchor_successor connect $chain_net
 # scan_chain.txt, which the scan shift simulation adds to the records.
 set chain_name ""
 foreach chain [[$block getDft] getScanChains] {
-  foreach partition [$chain getScanPartitions] {
-    foreach list [$partition getScanLists] {
+  foreach scan_partition [$chain getScanPartitions] {
+    foreach list [$scan_partition getScanLists] {
       foreach scan_inst [$list getScanInsts] {
         if {[$scan_inst getInst] eq $anchor} {
           set chain_name [$chain getName]
@@ -686,7 +686,38 @@ puts $report "fanout buffers: $fanout_count"
 # Legal places
 # --------------------------------------------------------------
 # Every start cell is locked, so that only patch cells move to free
-# sites
+# sites. The band of the capture RAMs, channels included, is blocked
+# for them: the channels carry the wires to the RAMs' pins, and patch
+# cells placed there were routed up to 27 times their span (trial R28,
+# 63 nets over three times their span). The blockage goes once the
+# cells have their places.
+set band NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $capture_macro} continue
+  set box [$inst getBBox]
+  if {$band eq "NULL"} {
+    set band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $band x1 y1 x2 y2
+    set band [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                   [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+}
+lassign $band x1 y1 x2 y2
+set core [$block getCoreArea]
+set slot_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    set box [$inst getBBox]
+    if {[$box yMax] > $y1 && [$box yMin] < $y2 && [$box xMin] >= $x2} {
+      set slot_east [expr {min($slot_east, [$box xMin])}]
+    }
+  }
+}
+set blockage [odb::dbBlockage_create $block [$core xMin] $y1 $slot_east $y2]
+puts $report [format "placement blockage over the capture RAM band: %.2f %.2f %.2f %.2f um" \
+  [expr {[$core xMin] / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$slot_east / double($dbu)}] [expr {$y2 / double($dbu)}]]
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -698,6 +729,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+odb::dbBlockage_destroy $blockage
 check_placement -verbose
 global_connect
 connect_supplies
@@ -749,6 +781,9 @@ if {$moved > 0} {
   error "apply.tcl: $moved start cells moved"
 }
 write_db $eco_dir/patched.odb
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+  exit
+}
 
 # --------------------------------------------------------------
 # Routing

@@ -62,7 +62,7 @@ ECO_FLOW       = $(FLOW_DIR)/eco
 ECO_LIBERTY    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_ENV        = env ECO_DIR=$(ECO_BUILD) PARTITION_VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-synth eco-patch eco-apply eco-repair eco-final eco-timing
+.PHONY: eco-synth eco-patch eco-apply eco-detours eco-repair eco-final eco-timing
 
 # The new RTL is synthesized as the top always is, against the base's
 # partition views
@@ -102,15 +102,28 @@ eco-apply: eco-patch
 # routed again in the same session. The new holdoff_cycles bits and the
 # new scan segment miss hold once routed (R28: -0.350 ns in func,
 # -0.719 ns in shift).
-eco-repair: eco-apply
-	$(STAGE) $(ECO_BUILD)/routed.spef $(ECO_BUILD)/routed.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/session.tcl -- \
-	  env EXTRACT_DB=$(ECO_BUILD)/routed.odb EXTRACT_SPEF=$(ECO_BUILD)/routed.spef PARTITION_VIEWS=$(ECO_VIEWS) \
+# Nets that the router detoured to more than three times their pins'
+# span and over 200 um are routed again in a session of their own
+# (trial R28: 63 such nets, the base top has one)
+eco-detours: eco-apply
+	$(STAGE) $(ECO_BUILD)/detoured.odb $(ECO_BUILD)/routed.odb $(ECO_FLOW)/detours.py $(ECO_FLOW)/detours.tcl \
+	  $(ECO_FLOW)/routing.tcl $(TOP_FLOW)/session.tcl $(ECO_VIEW_FILES) -- \
+	  bash -o pipefail -c 'openroad -python -no_init -exit -threads 1 $(ECO_FLOW)/detours.py \
+	      $(ECO_BUILD)/routed.odb $(ECO_BUILD)/detour_nets.txt | tee $(ECO_BUILD)/detours.log && \
+	    $(ECO_ENV) DETOUR_INPUT=$(ECO_BUILD)/routed.odb DETOUR_OUTPUT=$(ECO_BUILD)/detoured.odb \
+	      DETOUR_NETS=$(ECO_BUILD)/detour_nets.txt $(OPENROAD) $(ECO_FLOW)/detours.tcl 2>&1 | tee -a $(ECO_BUILD)/detours.log && \
+	    openroad -python -no_init -exit -threads 1 $(ECO_FLOW)/detours.py \
+	      $(ECO_BUILD)/detoured.odb $(ECO_BUILD)/detour_nets_left.txt | tee -a $(ECO_BUILD)/detours.log'
+
+eco-repair: eco-detours
+	$(STAGE) $(ECO_BUILD)/routed.spef $(ECO_BUILD)/detoured.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/session.tcl -- \
+	  env EXTRACT_DB=$(ECO_BUILD)/detoured.odb EXTRACT_SPEF=$(ECO_BUILD)/routed.spef PARTITION_VIEWS=$(ECO_VIEWS) \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
-	$(STAGE) $(ECO_BUILD)/repair_routed.odb $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef $(ECO_FLOW)/repair.tcl \
+	$(STAGE) $(ECO_BUILD)/repair_routed.odb $(ECO_BUILD)/detoured.odb $(ECO_BUILD)/routed.spef $(ECO_FLOW)/repair.tcl \
 	  $(ECO_FLOW)/routing.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
 	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(ECO_VIEW_FILES) -- \
 	  bash -o pipefail -c 'rm -f $(ECO_BUILD)/repair_routed_violations.odb; \
-	    $(ECO_ENV) REPAIR_INPUT=$(ECO_BUILD)/routed.odb REPAIR_SPEF=$(ECO_BUILD)/routed.spef \
+	    $(ECO_ENV) REPAIR_INPUT=$(ECO_BUILD)/detoured.odb REPAIR_SPEF=$(ECO_BUILD)/routed.spef \
 	    $(OPENROAD) $(ECO_FLOW)/repair.tcl 2>&1 | tee $(ECO_BUILD)/repair.log || \
 	    { test -f $(ECO_BUILD)/repair_routed_violations.odb && $(call eco_reroute,repair_routed); }'
 
