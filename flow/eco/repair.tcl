@@ -1,5 +1,5 @@
 # ==============================================================
-# repair.tcl  hold repair of the routed patch, start cells kept
+# repair.tcl  timing repair of the routed patch, start cells kept
 # ==============================================================
 
 source [file join [file dirname [info script]] .. rasterizer session.tcl]
@@ -16,12 +16,24 @@ set summary [open $eco_dir/repair_summary.txt w]
 # --------------------------------------------------------------
 # Start state
 # --------------------------------------------------------------
-# Cells of the base and of the patch keep their places and sizes, and
-# the repair only adds delay cells and buffers, which the end of the
-# stage checks
+# Cells of the base keep their places and sizes, which the end of the
+# stage checks. The repair adds buffers and delay cells and may size the
+# patch's own cells.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set patch_cells {}
+set added_file [open $eco_dir/cells_added.txt]
+while {[gets $added_file line] >= 0} {
+  dict set patch_cells [lindex $line 0] 1
+}
+close $added_file
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [$inst getName]]} {
+    lappend start_cells $inst
+  }
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
@@ -57,6 +69,60 @@ proc mode_line {mode label} {
 # trees. The margin is the full flow's ECO margin.
 set hold_margin_ns 0.08
 open_routing_window
+# --------------------------------------------------------------
+# Slew, load and setup
+# --------------------------------------------------------------
+# Patch nets that the router detoured in the full slot carry up to
+# 0.7 pF behind a small gate (trial R28: 9 ns of slew, setup -14.9 ns).
+# repair_design buffers them on the extraction, a sg13g2_buf_4 beside
+# the driver takes every net still over its limit, as in the full
+# flow's ECO, and setup is repaired with the base's cells untouched.
+set drive_nets {}
+set untouchable {}
+foreach inst $start_cells {
+  if {[$inst isDoNotTouch]} {
+    dict set untouchable [$inst getName] 1
+  }
+  $inst setDoNotTouch 1
+}
+load_mode func
+puts $summary [mode_line func routed]
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
+repair_design -slew_margin 30 -cap_margin 30
+set drive_count 0
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner $corner
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [dict exists $drive_nets [$net getName]]} continue
+    dict set drive_nets [$net getName] 1
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {![llength $loads]} continue
+    incr drive_count
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+          -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+          -buffer_name ${prefix}_drive_buffer_${drive_count}_ -net_name ${prefix}_drive_net_${drive_count}_} message]} {
+      puts $summary "net [$net getName] over its limit, no buffer: $message"
+    }
+  }
+}
+puts $summary "nets over their limit after repair_design: $drive_count"
+repair_timing -setup -setup_margin 0.10 -skip_buffer_removal
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
+puts $summary [mode_line func setup]
+
 foreach mode {func shift capture mbist} {
   load_mode $mode
   puts $summary [mode_line $mode before]
@@ -77,9 +143,14 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------
 # Places and nets
 # --------------------------------------------------------------
+foreach inst $start_cells {
+  $inst setDoNotTouch [dict exists $untouchable [$inst getName]]
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -95,10 +166,11 @@ set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict get $before $name] eq $now} continue
+    if {![dict exists $patch_cells $name]} {
       error "repair.tcl: start cell $name changed"
     }
-    continue
   }
   incr added
   foreach iterm [$inst getITerms] {
