@@ -123,6 +123,13 @@ repair_timing -setup -setup_margin 0.10 -skip_buffer_removal
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 puts $summary [mode_line func setup]
 
+# The hold repair inserts delay cells ahead of loads, which the untouchable
+# base cells would refuse (RSZ-3009 on an input port's net in R28), and it
+# sizes nothing, so the mark is lifted first
+foreach inst $start_cells {
+  $inst setDoNotTouch [dict exists $untouchable [$inst getName]]
+}
+
 foreach mode {func shift capture mbist} {
   load_mode $mode
   puts $summary [mode_line $mode before]
@@ -143,9 +150,6 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------
 # Places and nets
 # --------------------------------------------------------------
-foreach inst $start_cells {
-  $inst setDoNotTouch [dict exists $untouchable [$inst getName]]
-}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
