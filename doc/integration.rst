@@ -185,3 +185,32 @@ The other limitations are these:
 * The power virus draws at full segment rate, but capture writes at about
   half its full rate, and counter carries are short (1.98 bits an
   increment). The sign-off power figures average the whole virus run.
+
+10 Release 1.4
+==============
+
+Release 1.4 widens ``HOLDOFF`` to 32 bits as a functional ECO on release
+1.3's layout. It is not signed off yet (section 9 and the release notes),
+and the delivered views stay those of release 1.3. What it changes for
+the chip is given in the following table.
+
+.. table:: Changes of release 1.4
+
+   ======================= =============================================================
+   Item                    Change
+   ======================= =============================================================
+   register ``HOLDOFF``    0x0C holds [31:0] cycles of ``clk_smp``, reset value 0; bits
+                           31:16 were reserved and read 0 in release 1.3
+   ``ahb_hwdata[31:16]``   read by a write of 0x0C; these inputs were unread before
+   ``ahb_hrdata[31:16]``   driven by a read of 0x0C; these outputs were constant before
+   LEF and pins            unchanged: the ECO keeps ports, pins, pin order and outline
+                           (sign-off ``frozen``), and the hand-off LEF is compared with
+                           release 1.3's byte for byte (``make top-lef-check``)
+   Liberty views           ``ahb_hwdata[31:16]`` take setup and hold arcs to ``hclk``,
+                           and ``ahb_hrdata[31:16]`` clock-to-output arcs from it, as the
+                           other data bits have; no view has been built from an ECO top
+   scan chain 7            453 of the top's flip-flops, 1,414 shift bits with
+                           ``u_partition3``'s chain, the longest chain
+   partition               unchanged, release 1.3's GDS and abstract
+   ======================= =============================================================
+

@@ -1342,8 +1342,8 @@ Release 1.4 widens ``HOLDOFF`` to 32 bits (interface, section 3.2) as a
 functional ECO on the signed-off layout of release 1.3. The partition,
 the floorplan, the top's pins and the routed wiring are kept, and only the
 patch's cells and nets are new. The figures of this section are those of
-the trial run R28 on a copy of release 1.3's build (run R27), and the
-release run records its own.
+the trial run R28 on a copy of release 1.3's build (run R27). Release
+1.4 is not signed off yet (run record of R28).
 
 11.1 Change
 -----------
@@ -1438,18 +1438,21 @@ leave. Registers, clock cells and macros are never removed.
 
 Every start cell is locked, and only patch cells move to free sites. Each
 new cell starts at the mean place of the cells on its data nets, and the
-detailed placer takes it to the nearest free sites. The top's slot is
-full near capture control, so the new cells go to free sites in the
-slot's north-east corner beside the register file, in the channel between
-the capture RAMs beside the record state, and at the slot's west edge. In
-R28 the largest move from the first place was 148 um and no start cell
-moved.
+detailed placer takes it to the nearest free sites. A placement blockage
+over the band of the capture RAMs, their channels included (0.48 to
+960 um by 1,311.32 to 2,014.15 um), holds while the patch is legalized
+and is removed after it. The channels carry the wires to the RAMs' pins,
+and patch cells first placed there (263 of them in R28) were routed up
+to 27 times their span. The new cells therefore take free sites in the
+slot's band north of the RAMs, beside the register file and capture
+control. The largest move from the first place is 365 um, and no start
+cell moves.
 
 A new register's clock, reset and scan enable pins join the leaf net of
 their tree nearest to the register that has room under the kit's fanout
 limit of 8. Where no leaf within 80 um has room, a new leaf buffer of the
 nearest leaf's size hangs from the lowest net above that leaf with room.
-In R28 two of the holdoff gate's four leaves (four registers each) took
+In the fourth part of R28 two of the holdoff gate's four leaves (four registers each) took
 four more, and a new leaf took the other eight. The configuration gate's
 leaves had six or seven loads and took six registers, and two new leaves
 under a mid-level net took the other ten. Five of the transfer gate's
@@ -1476,20 +1479,28 @@ the final netlist adds the list to the records and checks the new length
 The router may touch only the nets of new cells, the nets whose pins the
 patch changed and the nets of removed cells (736 in R28), which lose
 their wiring and are routed again, and the nets whose wires lie over the
-sites that the new cells take, which the detailed router rips up. R28's
-routing ended with no violation after four passes and no antenna
-violation. The bound on rerouted nets is 1,500, about twice the touched
+sites that the new cells take, which the detailed router rips up. The
+patch is placed and routed in one session, since the global router plans
+only nets edited after its incremental start in the same session, and
+removed cells are only disconnected until the routing and its antenna
+repair are done. Violations that a session leaves go to the full flow's
+``reroute.tcl``. The bound on rerouted nets is 1,500, about twice the touched
 nets, because the first ECO round of the full flow (R24) rerouted 798
 nets for 800 edits and their neighbours.
 
-The new ``holdoff_cycles`` bits take their data straight from the input
-buffers of ``ahb_hwdata``, where the base's bits have delay cells, and the
-new scan segment joins flops of four clock trees, so the routed patch
-missed hold by 0.350 ns in ``func`` and 0.719 ns in ``shift`` at the slow
-corner. A hold repair on the extraction, in every mode, adds delay cells
-and buffers only (103 in R28), every cell of the base and of the patch
-keeping its place and size, and the repair's 188 nets are routed again.
-Setup stayed at +0.145 ns.
+The slot is full, and the detailed router routes some patch nets far
+beyond their pins' span even outside the RAM band (53 nets over three
+times their span and 200 um in R28, against one in the base). A detour
+stage routes those nets again in a session of its own. The repair stage
+then works on the extraction with every cell of the base untouched:
+``repair_design`` and a ``sg13g2_buf_4`` beside each driver still over
+its slew or load limit, as in the full flow's ECO, ``repair_timing`` for
+setup, and a hold repair in every mode. The new ``holdoff_cycles`` bits
+take their data straight from the input buffers of ``ahb_hwdata``, where
+the base's bits have delay cells, and the new scan segment joins flops of
+four clock trees, so the routed patch misses hold by up to 0.350 ns in
+``func`` and 0.719 ns in ``shift`` before the repair. The repair's nets
+are routed again in the same session.
 
 11.6 Goals
 ----------
@@ -1503,7 +1514,10 @@ the following table.
    Figure              Bound   Reason
    =================== ======= ================================================
    ``cells_moved``     0       no start cell moves
-   ``cells_added``     700     the patch's 493 cells and the repair's 103, with room
+   ``cells_added``     700     the patch's 493 cells and about 100 of repair
    ``cells_removed``   260     the sweep's 214 start cells (diodes aside), with room
    ``nets_rerouted``   1,500   section 11.5
    =================== ======= ================================================
+
+The figures of the trial and the open items are given in the run record
+(``runs/r28-eco.rst``), and release 1.4 has no release run yet.

@@ -104,3 +104,19 @@ faults set exactly their two flags, capture RAM 2 and partition 2 bank 1
 (``make bist-final-fault``; ``make bist-final-fails`` failed as it must).
 ``make handoff-fails`` and ``make port-registers-fails`` passed on R27's
 build.
+
+6 Release 1.4
+=============
+
+Release 1.4 widens ``HOLDOFF`` to 32 bits as a functional ECO on this
+release's layout (specification, section 11). It is not signed off yet,
+and release 1.3 is the signed-off release. The RTL change, the bench and
+model of the 32-bit holdoff, the base rebuild and the ECO stages are in
+place. The base rebuilds from this release's commit equal to R27 in all
+13 compared files. The trial run R28 on a copy of R27's build passed
+equivalence, the frozen-layout check, the bench and gate-level runs,
+routing, LVS and DRC, and missed setup and the slew and load limits on
+patch nets that the router detours in the full slot (``runs/r28-eco.rst``,
+sections 3 and 4). Release 1.3 stays buildable from its commit
+``aaaf331``.
+

@@ -314,7 +314,28 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - 0
      - 386,239
+   * - R28
+     - raster_partition
+     - trial on R27's base, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 219,711
+   * - R28
+     - rasterizer
+     - trial ECO, fourth top, FAIL (slack, electrical)
+     - -14.736
+     - \-
+     - +0.074
+     - 0
+     - 0
+     - \-
 
+R28's figures come from the sign-off command's own extraction, its top's
+from the whole sign-off run of its fourth top (record, section 3.3). R29
+and R30 were release runs stopped during the base (record, section 1).
 R5, R9, R11, R12, R15, R16, R18, R20, R21, R22, R24, R26, R27 and R23's partition figures come from the sign-off command's own extraction,
 R25's from the flow's final stage,
 R23's top figures from the flow's final stage,
@@ -349,6 +370,9 @@ Records:
   its continuation R24.
 * ``r25-release.rst``: the causes of R24's misses and the trials of R25,
   the trial build R26 and the release run of release 1.3 (R27).
+* ``r28-eco.rst``: the functional ECO of the 32-bit ``HOLDOFF`` on a copy
+  of R27's build, the base rebuild, and the stopped release runs R29 and
+  R30.
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

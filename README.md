@@ -24,16 +24,33 @@ Release 1.3 (`doc/release.rst`) is signed off at both levels. It comes
 from run R27, one `make signoff` on a clean checkout of commit `bd42bc9`
 with an empty `build/`, which gave SIGNOFF PASS at `raster_partition` and
 at `rasterizer`, and passed flat timing, flat IR, the final targets, the
-scan shift of the final netlists and the four-state simulation. Every
-change of the release was first built in the trial run R26
-(`runs/r25-release.rst`). The figures below are R27's.
+scan shift of the final netlists and the four-state simulation
+(`runs/r25-release.rst`). The figures of the table below are R27's.
+Release 1.3 stays buildable from its commit: `git checkout aaaf331` and
+`make signoff` there rebuild it as R27 did.
 
-`signoff/pending` lists two open items of the top's ECO: its first round
-reroutes about 800 nets and ends below its hold margin once routed, so a
-second round is needed, and its mode changes read the extraction again
-onto the edited netlist. The top's mutant 10 survives in sign-off's
-draw. It is shown equivalent wherever the partition reads the bank by a
-proof in `tests/formal` (`make mutant-proof`).
+Release 1.4 widens `HOLDOFF` (offset 0x0C) to 32 bits as a functional ECO
+on release 1.3's layout (specification, section 11), and is not signed off
+yet. `make signoff` in this checkout now builds it: `make base` rebuilds
+release 1.3's layout of both levels from its commit and compares it with
+R27's, and `make top-final LAYOUT=eco` patches the base top. The trial run
+R28 (`runs/r28-eco.rst`) built the patch on a copy of R27's build. On its
+fourth top, sign-off's equivalence, frozen-layout, bench, coverage,
+mutant, gate-level, routing, LVS, DRC, IR and goal checks passed (29 of
+32), the scan shift of the final netlist passed through all chains, and
+the timing did not: patch nets that the router detoured in the full slot
+left setup at -14.736 ns (`func`, slow corner) and 23 pins over their
+slew or load limit. With the patch kept out of the capture RAM band and a
+setup repair, setup is at -4.860 ns in the flow's timing (fifth part).
+The next work is in the run record, section 4.
+
+`signoff/pending` lists the open items: the release run of release 1.4,
+and two items of the full flow's top ECO, whose first round reroutes about
+800 nets and ends below its hold margin once routed, and whose mode
+changes read the extraction again onto the edited netlist. The top's
+mutant 10 survives in sign-off's draw. It is shown equivalent wherever the
+partition reads the bank by a proof in `tests/formal` (`make
+mutant-proof`).
 
 The RTL is frozen as of run R5. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit, and coverage runs in
@@ -133,13 +150,15 @@ Other targets:
 
 | Target                 | Result |
 |------------------------|--------|
-| `make signoff`         | both levels rebuilt to GDS, both whole sign-off runs, flat timing, flat IR, final targets, scan shift of the final netlists, the four-state simulation and the hand-off views; it runs every step and fails at the end if one failed |
+| `make signoff`         | release 1.4: the base (`make base`), the functional ECO of its top (`make top-final LAYOUT=eco`), both whole sign-off runs, flat timing, flat IR, final targets, scan shift of the final netlists, the four-state simulation, memory BIST of the final netlists, the hand-off views and the top LEF's comparison with release 1.3's; it runs every step and fails at the end if one failed |
+| `make base`            | release 1.3's layout of both levels, rebuilt from its commit at 12 threads in `build/base` and compared file by file with run R27's (`base-check`; `base-check-fails` moves one cell, which must fail it) |
+| `make top-final LAYOUT=eco` | the functional ECO on the base top: new RTL synthesis, patch (`flow/eco/eco_patch.py`), placement on free sites with every start cell locked, clock, reset and scan enable leaves, scan segment, routing of the touched nets, detours routed again, hold repair, final views and a close-up of the patch |
 | `make handoff`         | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of both levels in `build/handoff`, checked against the sign-off runs, with the flat IR maps |
 | `make virus-activity`  | VCD of the virus window from the RTL bench and its summary (`tests/handoff/virus_summary.txt`) |
 | `make bist-final`      | memory BIST of all 20 macros through the TAP on the final netlists (`bist-final-fault` with two planted faults) |
 | `make mutant-proof`    | k-induction proofs that partition mutant 6 equals the design at the splitter's outputs and top mutant 10 at every bank output that the partition reads (`mutant-proof-fails` runs a wrong copy of each, which must fail) |
 | `make partition-final` | partition stages to GDS: synthesis, floorplan, scan, grid, placement, clock tree, routing, repair on extracted parasitics, final views and stream-out |
-| `make top-final`       | top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, two rounds of repair on extracted parasitics scaled as sign-off scales them, in every mode (`top-eco`, `top-eco2`), final views and stream-out |
+| `make top-final`       | (without `LAYOUT=eco`) the full flow's top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, two rounds of repair on extracted parasitics scaled as sign-off scales them, in every mode (`top-eco`, `top-eco2`), final views and stream-out |
 | `make place`           | both levels placed, flat IR estimate, early sign-off of both placed databases |
 | `make flat-timing`     | flat timing across both levels in sta, every mode at both corners, from the whole sign-off runs |
 | `make flat-ir`         | flat static IR of the die at 1.25 times virus power, on a database merged from both levels |
