@@ -181,8 +181,11 @@ Of the 29 nets still over their limit after ``repair_design``, most got no
 drive buffer (RSZ-3017 and RSZ-3006), since their loads were cells of the
 base, held untouchable for the setup repair. Hold was met in every mode
 (``shift`` +0.157 and +0.080 ns at the slow and fast corners). The fifth
-part's repair was being routed when this record was written, and no
-sign-off run was made on it.
+part's repair stage then routed its 323 nets to no violation and no
+antenna violation, and stopped with signal 11 in ``filler_placement``
+(``dbInst::create`` under ``Opendp::placeRowFillers``), so the fifth part
+has no final views and no sign-off run. The cause of that crash was not
+traced.
 
 4 Open
 ======
@@ -193,7 +196,8 @@ base, placement, clock, scan records and routing rules, and misses only
 the slew, load and setup of the patch nets that the router detours in the
 full slot (section 3.3). The best figure is the fifth part's setup of
 -4.860 ns after its setup repair, in the flow's timing. The next work is
-to give the patch routing room: free sites kept next to capture control
+to trace the filler crash of the fifth part's repair stage and to give
+the patch routing room: free sites kept next to capture control
 and the register file (the patch needs about 500 sites' worth), drive
 buffers that may take loads of base cells, and a second repair round on
 the extraction of the first. After that comes the release run, one ``make
