@@ -81,22 +81,19 @@ place: partition-check top-place top-ir early-partition early-rasterizer-placed
 # --------------------------------------------------------------
 # Sign-off of both levels
 # --------------------------------------------------------------
-# Release 1.4 is a functional ECO on release 1.3's layout. The base of
-# both levels is rebuilt from release 1.3's commit and compared with
-# run R27's (make base), and the top's final database is the patched
-# base top (LAYOUT = eco, flow/eco/rules.mk). The partition is the
-# base's.
-SIGNOFF_STEPS = signoff-top eco-timing flat-timing flat-ir final-targets \
-                scan-sim-final-partition scan-sim-final-top xcheck top-spef-fails handoff \
-                bist-final base-check-fails scan-inserts-fails eco-except-fails top-lef-check top-lef-check-fails
-SIGNOFF_MAKE  = $(MAKE) --no-print-directory LAYOUT=eco VIEWS_FROM=final
+# Every level is rebuilt to GDS, the partition first, since the top
+# reads its routed views.
+SIGNOFF_STEPS = signoff-top flat-timing flat-ir final-targets \
+                scan-sim-final-partition scan-sim-final-top xcheck top-spef-fails handoff bist-final
+SIGNOFF_MAKE  = $(MAKE) --no-print-directory VIEWS_FROM=final
 
 .PHONY: signoff signoff-build signoff-partition signoff-top
 
-# The partition's sign-off runs beside the ECO. Every later step runs
-# even when one fails, and the target fails at the end if any did.
+# The partition's sign-off runs beside the top's flow, which reads only
+# its views. Every later step runs even when one fails, and the target
+# fails at the end if any did.
 signoff:
-	$(MAKE) --no-print-directory base
+	$(SIGNOFF_MAKE) partition-final partition-views
 	status=0; \
 	$(SIGNOFF_MAKE) -j2 -k signoff-partition signoff-build || status=1; \
 	$(SIGNOFF_MAKE) -k $(SIGNOFF_STEPS) || status=1; \

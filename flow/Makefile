@@ -31,15 +31,8 @@ SPEF_MESSAGES = grep -m 5 -E "\[(WARNING|ERROR) STA-16(4[0-9]|5[0-8])\]"
 # --------------------------------------------------------------
 # Partition
 # --------------------------------------------------------------
-# LAYOUT = eco takes the partition from the base of the functional ECO
-# (flow/eco/rules.mk), release 1.3's, whose stages must not run again
-LAYOUT ?= full
 PARTITION_FLOW  = $(FLOW_DIR)/raster_partition
-ifeq ($(LAYOUT),eco)
-PARTITION_BUILD = $(BUILD_DIR)/base/build/raster_partition
-else
 PARTITION_BUILD = $(BUILD_DIR)/raster_partition
-endif
 PARTITION_SYNTH = $(PARTITION_BUILD)/orfs/results/ihp-sg13g2/raster_partition/base/1_synth.odb
 PARTITION_RTL   = $(REPO_ROOT)/rtl/partition $(REPO_ROOT)/rtl/common
 
@@ -52,15 +45,6 @@ BANK_LEF        = $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 BANK_GDS        = $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
 EMPTY_CELLS     = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-ifeq ($(LAYOUT),eco)
-PARTITION_VIEWS := $(PARTITION_BUILD)/views-final
-export PARTITION_VIEWS
-
-partition-synth partition-floorplan partition-scan partition-pdn partition-place partition-cts partition-route \
-partition-eco partition-final partition-views:
-	@test -f $(PARTITION_BUILD)/final/final.odb -a -f $(PARTITION_BUILD)/views-final/raster_partition_fast.lib || \
-	  { echo "$@: no base partition in $(PARTITION_BUILD), run make base" >&2; exit 1; }
-else
 partition-synth:
 	$(STAGE) $(PARTITION_SYNTH) $(PARTITION_RTL) $(PARTITION_FLOW)/config.mk $(PARTITION_FLOW)/func.sdc -- \
 	  bash -c 'rm -rf $(PARTITION_BUILD)/orfs && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PARTITION_FLOW)/config.mk synth'
@@ -158,8 +142,6 @@ partition-views: $(VIEW_SOURCE)
 	    $(OPENROAD) $(PARTITION_FLOW)/views.tcl || exit 1; \
 	done
 
-endif
-
 partition-check: partition-place
 	$(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
@@ -177,4 +159,3 @@ partition-clean:
 include $(FLOW_DIR)/rasterizer/rules.mk
 include $(FLOW_DIR)/checks/rules.mk
 include $(FLOW_DIR)/handoff/rules.mk
-include $(FLOW_DIR)/eco/rules.mk

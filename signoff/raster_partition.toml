@@ -6,14 +6,18 @@ include = "signoff/raster_partition.limits.toml"
 design = "designs/raster_partition.json"
 patience = 3
 
-# The partition is release 1.3's, built by make base
 [vars]
-final = "build/base/build/raster_partition/final"
+final = "build/raster_partition/final"
 
 [files]
-synth = "build/base/build/raster_partition/orfs/results/ihp-sg13g2/raster_partition/base/1_2_yosys.v"
+synth = "build/raster_partition/orfs/results/ihp-sg13g2/raster_partition/base/1_2_yosys.v"
 odb = "$final/final.odb"
 gds = "$final/final.gds"
+
+# Power of the virus window alone, as the virus run prints it
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 [[mode]]
 name = "func"

@@ -9,9 +9,10 @@ create_clock -name tck -period 50.0 [get_ports clk_smp]
 set_clock_uncertainty -setup 1.50 [get_clocks tck]
 set_clock_uncertainty -hold  0.05 [get_clocks tck]
 
-# Mode: scan chains shifting
+# Mode: scan chains shifting and capturing. scan_en is left free and
+# timed like the other inputs, because the partition has no capture
+# mode of its own and the tester lowers scan_en for the capture pulse.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Mode: the tester holds the reset released while it shifts, and
 # test_mode routes the port straight to every register
@@ -42,7 +43,7 @@ set_max_fanout 8 [current_design]
 source /opt/signoff/sdc.tcl
 set inside_ns  5.0
 set outside_ns [expr {50.0 - $inside_ns}]
-set timed_inputs [get_ports -filter "direction == input" {seg_* drain_* cfg_* bist_* scan_in*}]
+set timed_inputs [get_ports -filter "direction == input" {seg_* drain_* cfg_* bist_* scan_in* scan_en}]
 set timed_outputs [all_outputs]
 
 set_input_delay  {*}[at_mean_arrival tck] -max $outside_ns $timed_inputs

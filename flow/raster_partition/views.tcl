@@ -39,6 +39,10 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 
+# scan_en is freed from the functional mode's case analysis, so that
+# the views carry its arcs for the top's capture mode.
+unset_case_analysis [get_ports scan_en]
+
 # The clock port is driven ideally here, because the timing model
 # would otherwise count its driving cell into every arc.
 set_drive 0 [get_ports clk_smp]

@@ -14,10 +14,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks tck]
 # Mode
 # --------------------------------------------------------------
 
-# tck at both test clock muxes and every scan multiplexer on its functional input, so that the
-# capture edge checks hold between registers of the former clk_smp and hclk domains
+# tck at both test clock muxes. scan_en is left free, because the tester lowers it between the
+# last shift pulse and the capture pulse, so its paths to the scan multiplexers and to the test
+# enables of the clock gates are timed here, and the capture edge checks the functional paths
+# between registers of the former clk_smp and hclk domains.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # The tester holds the functional clocks low and pulses tck for the capture
 set_case_analysis 0 [get_ports {clk_smp hclk}]
@@ -41,7 +42,7 @@ set tck_arrival [at_mean_arrival tck]
 set test_inputs [get_ports {adc_sample[*] adc_trigger readout_ready
                             ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
                             ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready
-                            tms tdi scan_in[*]}]
+                            tms tdi scan_en scan_in[*]}]
 set test_outputs [get_ports {readout_data[*] readout_valid
                              ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[*]}]
 set_input_delay  {*}$tck_arrival -max 25.0 $test_inputs

@@ -103,17 +103,10 @@ top-eco2: top-eco
 
 # A SPEF with one net renamed must stop the read and show in the log
 # check, and the extracted one must pass both
-# (with LAYOUT = eco, on the final database of the ECO and its SPEF)
 TOP_FAULTS = $(TOP_BUILD)/faults
-ifeq ($(LAYOUT),eco)
-SPEF_FAULT_STAGE = top-final
-SPEF_FAULT_DB    = $(TOP_FINAL)/final.odb
-SPEF_FAULT_SPEF  = $(TOP_FINAL)/final
-else
 SPEF_FAULT_STAGE = top-eco
 SPEF_FAULT_DB    = $(TOP_BUILD)/route.odb
 SPEF_FAULT_SPEF  = $(TOP_BUILD)/route
-endif
 top-spef-fails: $(SPEF_FAULT_STAGE)
 	mkdir -p $(TOP_FAULTS)
 	for corner in slow fast; do \
@@ -144,18 +137,12 @@ define top_stream
 	  klayout -zz -r $(PARTITION_FLOW)/layout_image.py
 endef
 
-# With LAYOUT = eco the top's final database is the functional ECO of
-# the base top (flow/eco/rules.mk)
-ifeq ($(LAYOUT),eco)
-top-final: eco-final
-else
 top-final: top-eco2
 	$(STAGE) $(TOP_FINAL)/final.odb $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/final.tcl \
 	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
 	    test -s $(TOP_BUILD)/final.log && ! $(SPEF_MESSAGES) $(TOP_BUILD)/final.log'
 	$(call top_stream)
-endif
 
 # --------------------------------------------------------------
 # Flat IR estimate of the die

@@ -14,7 +14,8 @@ set_clock_uncertainty -hold  0.05 [get_clocks tck]
 # Mode
 # --------------------------------------------------------------
 
-# tck at both test clock muxes and every scan multiplexer on its scan input
+# tck at both test clock muxes and every scan multiplexer on its scan input. scan_en is held
+# here and timed in capture mode.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -40,7 +41,7 @@ set tck_arrival [at_mean_arrival tck]
 set test_inputs [get_ports {adc_sample[*] adc_trigger readout_ready
                             ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
                             ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready
-                            tms tdi scan_in[*]}]
+                            tms tdi scan_en scan_in[*]}]
 set test_outputs [get_ports {readout_data[*] readout_valid
                              ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[*]}]
 set_input_delay  {*}$tck_arrival -max 25.0 $test_inputs

@@ -365,10 +365,11 @@ module ahb_registers (
   reg  [15:0] frame_gray;
 
   // Register the status levels first so that no glitch of the
-  // datapath logic reaches the synchronizers.
+  // datapath logic reaches the synchronizers. BUSY (bit 0) resets to
+  // 1, because the partitions are in reset with this side.
   always @(posedge clk_smp or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
-      status_level <= 6'd0;
+      status_level <= 6'b000001;
       record_gray  <= 16'd0;
       frame_gray   <= 16'd0;
     end else begin

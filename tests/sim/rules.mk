@@ -178,14 +178,7 @@ TOP_FINAL_DB          ?= $(TOP_BUILD)/final/final.odb
 PARTITION_FINAL_CHAINS = $(abspath $(dir $(PARTITION_FINAL_DB))../reports/scan_chains.txt)
 TOP_FINAL_CHAINS       = $(abspath $(dir $(TOP_FINAL_DB))../reports/scan_chains.txt)
 
-# With LAYOUT = eco the final top holds the ECO's scan segment, which
-# its list adds to the records
-ifeq ($(LAYOUT),eco)
-TOP_SCAN_INSERTS ?= $(TOP_BUILD)/eco/scan_chain.txt
-TOP_FINAL_CHAINS  = $(TOP_BUILD)/eco/scan_chains.txt
-else
 TOP_SCAN_INSERTS ?=
-endif
 
 ifeq ($(PARTITION_FINAL_DB),$(PARTITION_BUILD)/final/final.odb)
 scan-sim-final-partition: partition-final
@@ -195,17 +188,6 @@ scan-sim-final-top: top-final
 endif
 
 scan-sim-final: scan-sim-final-partition scan-sim-final-top
-
-# The ECO's segment list with one flop too many must fail the records
-.PHONY: scan-inserts-fails
-scan-inserts-fails:
-	mkdir -p $(SCAN_BUILD)/faults
-	awk 'NR == 1 { $$2 = $$2 + 1 } { print }' $(TOP_SCAN_INSERTS) > $(SCAN_BUILD)/faults/scan_chain_long.txt
-	! env NETLIST_DB=$(TOP_FINAL_DB) RECORD_FILE=$(SCAN_BUILD)/faults/long.chains \
-	  SCAN_INSERTS=$(SCAN_BUILD)/faults/scan_chain_long.txt $(OPENROAD) $(SIM_DIR)/scan_records.tcl \
-	  > $(SCAN_BUILD)/faults/scan_chain_long.log 2>&1
-	grep -E 'lists [0-9]+ flops for [0-9]+' $(SCAN_BUILD)/faults/scan_chain_long.log
-	@echo "the records fail against a segment list one flop long, as they must"
 
 scan-sim-final-partition: $(DELAYED_CELLS)
 	$(call scan_netlist,$(PARTITION_FINAL_DB),raster_partition_final)
