@@ -299,9 +299,10 @@ its clock that follows the rise of the reset input. On the AHB port, a
 transfer whose address phase is sampled on the first or second rising edge
 of ``hclk`` after ``hresetn`` rises is not accepted. ``ahb_hreadyout`` is
 1, a write is ignored and the read data are undefined. The transfer
-sampled on the third edge is the first to be accepted. The status
-synchronizers refill during it, so a read of ``STATUS`` in this transfer
-returns ``READY`` = 0. A write to a ``clk_smp`` register in it is held
+sampled on the third edge is the first to be accepted. The status and
+count synchronizers refill during it, so a read in this transfer returns 0
+in bits 0 to 6 of ``STATUS`` and in ``RECORD_COUNT`` and
+``FRAME_RECORDS``. A write to a ``clk_smp`` register in it is held
 until the reset values have been sent (section 6.1). The partitions leave
 reset two ``clk_smp`` cycles after the top, and ``seg_ready`` stays 0
 until their clear sweep ends.
@@ -357,12 +358,14 @@ three ``hclk`` cycles. A drain does not set ``BUSY``. ``READY`` does not
 show whether a write is still on its way to ``clk_smp``.
 
 ``RECORD_COUNT`` and ``FRAME_RECORDS`` are Gray-coded across the crossing
-and lag by the same amount. ``RECORD_COUNT`` changes by one, so a read
-returns either the old or the new value. ``FRAME_RECORDS`` changes in one
-step when a drain starts, and a read within three ``hclk`` cycles of that
-change may return a mixture of the old and the new value. A read of
-``FRAME_RECORDS`` issued after a read of ``STATUS`` that returned
-``DRAINING`` = 1 returns the new value.
+and lag by the same amount. Outside a reset, ``RECORD_COUNT`` changes by
+one at a time, so a read returns either the old or the new value.
+``FRAME_RECORDS`` changes in one step when a drain starts, and a read
+within three ``hclk`` cycles of that change may return a mixture of the old
+and the new value. A read of ``FRAME_RECORDS`` issued after a read of
+``STATUS`` that returned ``DRAINING`` = 1 returns the new value.
+``rst_smp_n`` clears both counts at once, and a read within three ``hclk``
+cycles of its assertion may return any value.
 
 6.1 Writes to ``clk_smp`` registers
 -----------------------------------
@@ -376,13 +379,20 @@ handshake is in progress or waiting to start, a further write to any
 (``ahb_hreadyout`` = 0) until it ends. A write that follows another at
 once is held for about nine wait states, and at most twelve. No write is
 lost or torn, and writes reach ``clk_smp`` in the order they were made.
-Reads are never held.
+Reads are never held. Writes to other registers, ``STATUS`` included, are
+never held.
 
-While the ``clk_smp`` side is in reset, and after its release until it has
-seen the handshake idle, writes are not held, apart from the few cycles in
-which a handshake that was in progress is abandoned. The ``hclk`` copies
-take the writes, and their last values are sent once the ``clk_smp`` side
-is ready for a handshake.
+The ``clk_smp`` side is armed once it has seen the handshake idle after
+the release of ``rst_smp_n``. While it is armed, a write that completes on
+``hclk`` edge E is sent on edge E + 1 and reaches ``clk_smp`` at the third
+``clk_smp`` edge after it. Words sampled on the three ``clk_smp`` edges
+before a ``SCALE`` change reaches ``clk_smp`` may be scaled with any mix of
+the old and new ``OFFSET`` and ``GAIN``.
+
+While the ``clk_smp`` side is not armed, writes are not held, apart from
+the few cycles in which a handshake that was in progress is abandoned. The
+``hclk`` copies take the writes, and their last values are sent once the
+``clk_smp`` side is ready for a handshake.
 
 A ``COMMAND`` write with ``SINGLE`` or ``DRAIN`` set is carried out only
 if ``STATUS.READY`` reads 1 when the write completes. Otherwise it is not
@@ -395,8 +405,9 @@ does not set ``CANCELLED``.
 7 Test access and memory BIST
 =============================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions are given in the following table.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+loads 0001 in Capture-IR. The instructions are given in the following
+table.
 
 .. table:: Instructions
 
@@ -480,8 +491,8 @@ where 0 is an all-zero word and 1 an all-one word. Each read is compared
 with the expected word, and the difference is compacted into a 32-bit
 multiple-input signature register of that macro, which starts at 0. A
 fault-free macro leaves it at 0, so ``FAIL`` = (signature not 0). A march
-of a 1024-word bank takes about 10,300 ``clk_smp`` cycles and of a
-256-word capture RAM about 2,600.
+makes ten accesses a word, 10,240 ``clk_smp`` cycles on a 1024-word bank
+and 2,560 on a 256-word capture RAM.
 
 7.2 Entry and exit
 ------------------
@@ -557,9 +568,9 @@ in the following table.
 
 .. table:: Ports of ``raster_partition``
 
-   ======================== ===== ==================================================================
+   ======================== ===== ======================================================================================
    Port                     Dir   Function
-   ======================== ===== ==================================================================
+   ======================== ===== ======================================================================================
    ``clk_smp``              in    clock (``tck`` in scan shift)
    ``rst_smp_n``            in    reset, active low, asynchronous assertion
    ``seg_valid``            in    segment valid
@@ -570,19 +581,19 @@ in the following table.
    ``drain_data[15:0]``     out   drained counter
    ``drain_valid``          out   counter valid
    ``drain_ready``          in    top accepts the counter
-   ``cfg_decay_shift[3:0]`` in    decay shift, sampled at drain start
-   ``cfg_drain_mode``       in    0 clear, 1 decay, sampled at drain start
+   ``cfg_decay_shift[3:0]`` in    decay shift, sampled with the ``cfg_drain_start`` pulse
+   ``cfg_drain_mode``       in    0 clear, 1 decay, sampled with the ``cfg_drain_start`` pulse
    ``cfg_drain_start``      in    one-cycle pulse that requests a drain
    ``cfg_busy``             out   reset, clear sweep, BIST sequence or drain in progress
    ``bist_enable``          in    BIST mode, level
    ``bist_start``           in    one-cycle pulse, starts the march
-   ``bist_done``            out   march finished, level until the next start or BIST exit
+   ``bist_done``            out   march finished, level until BIST exit or the third edge after a ``bist_start`` pulse
    ``bist_fail[3:0]``       out   bit b for bank b, valid with ``bist_done``, 0 otherwise
    ``test_mode``            in    test clock and reset control
    ``scan_en``              in    scan shift enable
    ``scan_in[1:0]``         in    scan chain inputs
    ``scan_out[1:0]``        out   scan chain outputs
-   ======================== ===== ==================================================================
+   ======================== ===== ======================================================================================
 
 Segments and counters use the valid/ready rule of section 4. A segment is
 accepted on an edge where ``seg_valid`` and ``seg_ready`` are 1.
@@ -615,12 +626,13 @@ write-back of the same word three cycles older, the read is not issued and
 the word is taken from the forward path, because the macro has no conflict
 handling between its ports.
 
-A drain start is taken when the input slice, the queue, the stripe
-splitter and the bank pipelines are empty and the clear sweep has ended,
-so every segment accepted before the ``cfg_drain_start`` pulse is
-accumulated before the drain reads its word. The drain engine then reads each word, passes each counter out once, and
-writes the word back cleared or decayed through the same bank pipeline. It
-issues a read only when its output buffer has room for every word in
+A drain start is taken when the input slice, the queue, the stripe splitter
+and the bank pipelines are empty and the clear sweep has ended. Every
+segment accepted up to the edge after the ``cfg_drain_start`` pulse, the
+last on which ``seg_ready`` is 1, is accumulated before the drain reads its
+word. The drain engine then reads each word, passes each counter out once,
+and writes the word back cleared or decayed through the same bank pipeline.
+It issues a read only when its output buffer has room for every word in
 flight, so a low ``drain_ready`` never loses a counter. After its last
 write-back the partition returns to accumulation.
 
