@@ -115,7 +115,9 @@ output registers of ``tdo`` and ``tdo_enable``.
 Shift is run with ``test_mode`` = 1, ``scan_en`` = 1 and ``clk_smp`` and
 ``hclk`` held low, at up to 20 MHz on ``tck``, with inputs driven on the
 falling edge and outputs strobed before the rising edge. Capture is run
-with ``scan_en`` = 0 and one ``tck`` pulse. ``trst_n`` is held high in
+with ``scan_en`` = 0 and one ``tck`` pulse. ``scan_en`` is timed as an
+input against ``tck`` (section 2) in the top's capture mode, in the
+partition's shift mode and in flat timing. ``trst_n`` is held high in
 both; ``rst_smp_n`` and ``hresetn`` are held inactive or driven as timed
 inputs.
 

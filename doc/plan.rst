@@ -403,16 +403,23 @@ The design is timed in four modes, given in the following table.
    =========== ===================================== ======================================================
    ``func``    ``clk_smp``, ``hclk``, ``tck``        ``test_mode`` = 0, ``scan_en`` = 0
    ``shift``   ``tck`` on all scan flops             ``test_mode`` = 1, ``scan_en`` = 1, ``trst_n`` = 1
-   ``capture`` ``tck`` on all flops                  ``test_mode`` = 1, ``scan_en`` = 0, ``trst_n`` = 1
+   ``capture`` ``tck`` on all flops                  ``test_mode`` = 1, ``trst_n`` = 1
    ``mbist``   ``clk_smp``, ``hclk``, ``tck``        ``test_mode`` = 0, ``scan_en`` = 0, macro BIST enables = 1
    =========== ===================================== ======================================================
 
 The ``capture`` mode times the scan capture cycle. There ``tck`` clocks
 the flops of all three former domains, so paths that are crossings in
 ``func`` become synchronous, and hold between the ``clk_smp``, ``hclk``
-and ``tck`` clock trees must be met. The partition has a single clock, so
-its ``capture`` timing equals ``func`` at the longer period and only the
-top times it separately. In ``func`` and ``mbist`` each crossing is bounded
+and ``tck`` clock trees must be met. ``scan_en`` is not held in
+``capture``, because the tester lowers it between the last shift pulse
+and the capture pulse. Its paths to the scan multiplexers and to the test
+enables of the clock gates are timed there against ``tck`` with the input
+delay of section 9.4. The partition has a single clock and no ``capture``
+mode of its own. Its ``shift`` mode leaves ``scan_en`` free and times it
+with the partition's other ports, so that mode covers the partition's
+shift and capture paths at the ``tck`` period. The partition's timing
+views are written with ``scan_en`` free, so the top's ``capture`` mode
+reads its arcs. In ``func`` and ``mbist`` each crossing is bounded
 by a maximum delay of 10 ns without clock latency, and its hold check is
 removed. No clock group or full false path is used. In ``shift`` and
 ``capture`` the tester drives ``rst_smp_n`` and ``hresetn`` on the falling
@@ -1337,6 +1344,11 @@ test, named in its commit.
 
 11 Functional ECO of release 1.4
 ================================
+
+Release 1.5 and later are laid out by the full flow from their RTL, and
+the ECO of this section is not part of their build. Its scripts stay in
+``flow/eco`` and run at commit ``8a9eaec``, where ``make signoff``
+rebuilds release 1.4.
 
 Release 1.4 widens ``HOLDOFF`` to 32 bits (interface, section 3.2) as a
 functional ECO on the signed-off layout of release 1.3. The partition,
