@@ -496,6 +496,8 @@
     bit        unused;
     bit        traffic_stop;
 
+    status_through_smp_reset();
+
     // Clear sweep after rst_smp_n alone while idle
     mark_bank_accesses();
     pulse_smp_reset(4);
@@ -912,6 +914,115 @@
                      READOUT_FIRST_EDGE));
     check_frame_records(what);
     wait_status(STATUS_DRAINING | STATUS_DRAIN_PEND | STATUS_BUSY, 32'h0, 4000, {what, ": drain end"});
+  endtask
+
+  // STATUS through a long rst_smp_n and the clear sweep after it. A read is judged by the hclk edge
+  // that ends its data phase, and a change at clk_smp may take three hclk cycles to show there.
+  localparam int SWEEP_END_EDGE    = 1029;
+  localparam int LONG_RESET_CYCLES = 40;
+  localparam int RESET_READ_STEP   = 10;
+  localparam int SWEEP_READ_STEP   = 20;
+  localparam int SWEEP_READ_CYCLES = 1100;
+
+  task automatic status_through_smp_reset();
+    bit [31:0] status;
+    realtime   asserted;
+    realtime   released;
+    realtime   edge_zero;
+    realtime   sampled;
+    longint    start;
+    int        edge_index;
+    int        judged;
+    int        ready_low;
+    int        ready_high;
+    int        busy_high;
+    int        busy_low;
+    bit        ready_seen;
+
+    expect_register(REG_STATUS, 32'h7F, STATUS_READY, "STATUS before a long rst_smp_n");
+
+    // Reads every ten cycles while the reset is held
+    @(negedge clk_smp);
+    #(1.3);
+    rst_smp_n = 1'b0;
+    asserted  = $realtime;
+    start     = smp_cycle;
+    judged    = 0;
+    fork
+      begin
+        repeat (LONG_RESET_CYCLES) @(negedge clk_smp);
+        rst_smp_n = 1'b1;
+        released  = $realtime;
+      end
+      for (int k = 0; k < LONG_RESET_CYCLES / RESET_READ_STEP; k++) begin
+        while (smp_cycle < start + k * RESET_READ_STEP)
+          @(negedge clk_smp);
+        ahb_read(REG_STATUS, status);
+        sampled = $realtime - hclk_period / 2.0;
+        if (sampled >= asserted + 3 * hclk_period) begin
+          judged = judged + 1;
+          if ((status & 32'h7F) != STATUS_BUSY)
+            fail($sformatf("STATUS reads 0x%03h %0.1f ns into rst_smp_n, expected 0x002 in bits 6:0",
+                           status & 32'h17F, sampled - asserted));
+        end
+      end
+    join
+    if (judged < 3)
+      fail($sformatf("only %0d STATUS reads judged inside rst_smp_n", judged));
+
+    // Reads every twenty cycles through the clear sweep
+    readout_quiet = 1'b1;
+    edge_zero     = released + smp_period / 2.0;
+    start         = smp_cycle;
+    ready_seen    = 1'b0;
+    ready_low     = 0;
+    ready_high    = 0;
+    busy_high     = 0;
+    busy_low      = 0;
+    for (int k = 0; k * SWEEP_READ_STEP < SWEEP_READ_CYCLES; k++) begin
+      while (smp_cycle < start + k * SWEEP_READ_STEP)
+        @(negedge clk_smp);
+      ahb_read(REG_STATUS, status);
+      sampled    = $realtime - hclk_period / 2.0;
+      edge_index = int'($floor((sampled - edge_zero) / smp_period));
+
+      if ((status & 32'h7C) != 32'h0)
+        fail($sformatf("STATUS reads 0x%03h after clk_smp edge %0d of the release, expected bits 6:2 at 0",
+                       status & 32'h17F, edge_index));
+
+      // READY
+      if (sampled < edge_zero + CONFIG_EDGE_LOW * smp_period) begin
+        ready_low = ready_low + 1;
+        if (status[0])
+          fail($sformatf("READY is 1 after clk_smp edge %0d of the release, before the configuration arrives",
+                         edge_index));
+      end
+      if (sampled >= edge_zero + CONFIG_EDGE_HIGH * smp_period + 3 * hclk_period) begin
+        ready_high = ready_high + 1;
+        if (!status[0])
+          fail($sformatf("READY is 0 after clk_smp edge %0d of the release", edge_index));
+      end
+      if (ready_seen && !status[0])
+        fail($sformatf("READY falls again after clk_smp edge %0d of the release", edge_index));
+      ready_seen = ready_seen | status[0];
+
+      // BUSY
+      if (sampled < edge_zero + SWEEP_END_EDGE * smp_period) begin
+        busy_high = busy_high + 1;
+        if (!status[1])
+          fail($sformatf("BUSY is 0 after clk_smp edge %0d of the release, before the clear sweep ends",
+                         edge_index));
+      end
+      if (sampled >= edge_zero + SWEEP_END_EDGE * smp_period + 3 * hclk_period) begin
+        busy_low = busy_low + 1;
+        if (status[1])
+          fail($sformatf("BUSY is 1 after clk_smp edge %0d of the release, after the clear sweep", edge_index));
+      end
+    end
+    if (ready_low == 0 || ready_high == 0 || busy_high == 0 || busy_low == 0)
+      fail($sformatf("STATUS reads after rst_smp_n judged READY 0 in %0d, READY 1 in %0d, BUSY 1 in %0d, BUSY 0 in %0d",
+                     ready_low, ready_high, busy_high, busy_low));
+    after_smp_reset("long rst_smp_n");
   endtask
 
   // Address phases on hclk edges 0, 1 and 2, each writing its own register
