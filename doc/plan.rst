@@ -1189,7 +1189,13 @@ table.
        these checks and the ``SCALE`` check by its number of edges, and
        ``make bench-edge-fails`` shows that the run fails with the checks one
        edge early and one edge late. The clear sweep after ``rst_smp_n``
-       writes every word once and reads none.
+       writes every word once and reads none. Through a 40-cycle
+       ``rst_smp_n`` with ``hclk`` running, ``STATUS`` is read every ten
+       cycles and reads 0x002 from three ``hclk`` cycles after the
+       assertion, and then every 20 cycles through the clear sweep, with
+       ``BUSY`` 1 until the sweep ends on edge 1029 and 0 from three
+       ``hclk`` cycles later. The reads do not fall within the few cycles
+       that ``BUSY`` takes from ``cfg_busy`` to the synchronizers.
    * - ``ahb``
      - Back-to-back writes to each ``clk_smp`` register, readback of all
        32 bits of ``HOLDOFF``, unused addresses, and ``DRAIN`` commands

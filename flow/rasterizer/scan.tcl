@@ -76,11 +76,22 @@ unset_dont_touch $falling_flops
 # Chain ends
 # --------------------------------------------------------------
 # A segment must not end on the first stage of a synchronizer, whose
-# output would then also reach the scan_out port. Such a cell trades
-# places with the one before it. The segment's head then takes the
-# partition output and its tail drives the scan_out port.
+# output would then also reach the scan_out port. The nearest flop
+# before the tail that is no first stage then moves to the end, since
+# first stages of one synchronizer often lie side by side in a chain.
+# The segment's head then takes the partition output and its tail
+# drives the scan_out port.
 proc first_stage {inst} {
   return [string match "*stage1*" [$inst getName]]
+}
+
+proc chain_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return $iterm
+    }
+  }
+  return "NULL"
 }
 
 dict for {index partition_pin} $partition_outputs {
@@ -89,20 +100,31 @@ dict for {index partition_pin} $partition_outputs {
   if {$head eq "NULL" || $tail eq "NULL"} {
     error "chain $index has no head or tail port"
   }
-  while {1} {
-    set last [[[$tail getNet] getFirstOutput] getInst]
-    if {![first_stage $last]} break
-    set before_net [[$last findITerm SCD] getNet]
-    set before [[$before_net getFirstOutput] getInst]
-    puts "chain $index: [$last getName] moved ahead of [$before getName]"
-    set chain_in [[$before findITerm SCD] getNet]
-    set last_out [[$last findITerm Q] getNet]
-    [$before findITerm SCD] disconnect
-    [$last findITerm SCD] disconnect
-    [$last findITerm SCD] connect $chain_in
-    [$before findITerm SCD] connect $last_out
+
+  set last [[[$tail getNet] getFirstOutput] getInst]
+  if {[first_stage $last]} {
+    set mover $last
+    while {[first_stage $mover]} {
+      set driver [[[$mover findITerm SCD] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "chain $index holds only first stages of synchronizers"
+      }
+      set mover [$driver getInst]
+    }
+    puts "chain $index: [$mover getName] moved to the end, after [$last getName]"
+    set mover_in  [[$mover findITerm SCD] getNet]
+    set mover_out [[$mover findITerm Q] getNet]
+    set successor [chain_successor $mover_out]
+    if {$successor eq "NULL"} {
+      error "chain $index: no scan successor of [$mover getName]"
+    }
+    set last_out [$tail getNet]
+    $successor disconnect
+    $successor connect $mover_in
+    [$mover findITerm SCD] disconnect
+    [$mover findITerm SCD] connect $last_out
     $tail disconnect
-    $tail connect $before_net
+    $tail connect $mover_out
   }
 
   set head_net [$head getNet]
