@@ -15,9 +15,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 set_global_routing_layer_adjustment Metal1    0.40
 set_global_routing_layer_adjustment Metal2    0.25
-set_global_routing_layer_adjustment Metal3    0.15
+set_global_routing_layer_adjustment Metal3    0.10
 set_global_routing_layer_adjustment Metal4    0.10
-set_global_routing_layer_adjustment Metal5    0.05
+set_global_routing_layer_adjustment Metal5    0.00
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # --------------------------------------------------------------

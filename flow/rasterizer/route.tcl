@@ -90,15 +90,19 @@ check_placement -verbose
 # merge and its 66 pins at its east end. With 0.30 on Metal3 and 0.15
 # on Metal5, a global route after pin access still left an overflow of
 # 202 there, so the top keeps far less in reserve than the partition
-# and leaves the detailed router more work. Clock nets stay off Metal1
+# and leaves the detailed router more work. With 0.15 on Metal3 and
+# 0.05 on Metal5, the global route of release 1.5's netlist kept an
+# overflow of 18 on Metal1, Metal3 and Metal5 at the slot's corner on
+# C, and 24 with twice the congestion iterations. 0.10 and 0 cleared
+# it, with Metal5 at 12% of its tracks. Clock nets stay off Metal1
 # and Metal2, whose resistance would slow the leaves in the crowded
 # slot beyond the tree stage's estimate.
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 set_global_routing_layer_adjustment Metal1    0.40
 set_global_routing_layer_adjustment Metal2    0.25
-set_global_routing_layer_adjustment Metal3    0.15
+set_global_routing_layer_adjustment Metal3    0.10
 set_global_routing_layer_adjustment Metal4    0.10
-set_global_routing_layer_adjustment Metal5    0.05
+set_global_routing_layer_adjustment Metal5    0.00
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # The router stops on overflow. Detailed routing starts only from a
