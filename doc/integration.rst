@@ -182,9 +182,11 @@ The other limitations are these:
 * The flow databases carry the platform's Metal1 and via resistances,
   which are lower than the technology LEF's for vias and higher for
   Metal1. The flat IR figure rests on them.
-* The power virus draws at full segment rate, but capture writes at about
-  half its full rate, and counter carries are short (1.98 bits an
-  increment). The sign-off power figures average the whole virus run.
+* The power and IR figures above were taken with an earlier virus run, in
+  which capture wrote at about half its full rate, counter carries were
+  short (1.98 bits an increment) and the power averaged the whole run. The
+  present virus run writes capture at full rate and carries through all 16
+  bits in its window, and the figures will change with the next sign-off.
 
 10 Release 1.4
 ==============

@@ -1142,8 +1142,15 @@ table.
        from first to last word (goal 8,192), and the cases ``random_n1``
        and ``decay_n4``.
    * - ``virus``
-     - The power virus of section 8.4 for a few thousand cycles, then a
-       checked drain. Its activity gives the power and IR figures.
+     - The power virus of section 8.4. Every counter is loaded with
+       32,767 through the bank models, and 16 records at N = 1, record r
+       on stripe r, increment each counter once with a carry through all
+       16 bits. A trigger every 64 cycles with ``PRETRIGGER`` = 31 keeps
+       capture writing in every cycle. The run fails unless the window
+       (``FIGURE virus_from_ns`` to ``virus_to_ns``) takes 1,024 cycles
+       and holds exactly the round's bank writes and two capture RAM
+       writes a cycle. Its activity gives the power and IR figures. A
+       checked drain and 4,100 records on stripe 0 follow.
    * - ``backpressure``
      - ``readout_ready`` low at random during clear and decay drains, with
        the cases ``random_n3`` and ``offscreen``.

@@ -845,15 +845,12 @@ module rasterizer_tb;
     model_records = model_records + count;
   endfunction
 
-  // Counters of rows low to high in every column loaded through the bank models, starting at
-  // 65535 and spread over the next 40 values down. Only while no segment, drain or sweep is in flight.
-  task automatic preload_counters(int low, int high, int salt);
+  // Counters of rows low to high in every column loaded through the bank models from the bench
+  // raster. Only while no segment, drain or sweep is in flight.
+  task automatic preload_raster(int low, int high);
     int count;
     int pair;
     count = 0;
-    for (int c = 0; c < 256; c++)
-      for (int r = low; r <= high; r++)
-        raster[c][r] = 65535 - ((13 * c + 7 * r + salt) % 40);
     for (int c = 0; c < 256; c++)
       for (pair = low / 2; pair <= high / 2; pair++) begin
         bank_preload_slot[count]    = 4 * (c % 4) + pair % 4;
@@ -864,6 +861,14 @@ module rasterizer_tb;
     bank_preload_count  = count;
     bank_preload_serial = bank_preload_serial + 1;
     smp_wait(2);
+  endtask
+
+  // The same rows loaded from 65535 and spread over the next 40 values down
+  task automatic preload_counters(int low, int high, int salt);
+    for (int c = 0; c < 256; c++)
+      for (int r = low; r <= high; r++)
+        raster[c][r] = 65535 - ((13 * c + 7 * r + salt) % 40);
+    preload_raster(low, high);
   endtask
 
   function automatic bit [63:0] model_word(int index);

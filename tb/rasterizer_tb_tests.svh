@@ -230,16 +230,147 @@
   // Power virus
   // ============================================================
 
+  // Counters one increment below a carry through all 16 bits
+  localparam int VIRUS_COUNT   = 32767;
+
+  // A round of 16 records at N = 1, record r on stripe r, hits every counter once, except
+  // seven of each stripe's eight in column 255, whose one segment pairs the last sample with
+  // itself. Three more records keep capture and the partitions busy past the round.
+  localparam int VIRUS_ROUND   = 16;
+  localparam int VIRUS_RECORDS = 19;
+  localparam int VIRUS_PERIOD  = 64;
+
+  // Samples alternate between the first and last rows of the stripe
+  function automatic bit [63:0] stripe_word(int stripe);
+    return word_of_rows(8 * stripe, 8 * stripe + 7, 8 * stripe, 8 * stripe + 7,
+                        8 * stripe, 8 * stripe + 7, 8 * stripe, 8 * stripe + 7);
+  endfunction
+
+  function automatic longint bank_write_total();
+    longint total;
+    total = 0;
+    for (int k = 0; k < BANKS; k++)
+      total = total + longint'(bank_writes[k]);
+    return total;
+  endfunction
+
+  function automatic longint capture_write_total();
+    longint total;
+    total = 0;
+    for (int k = 0; k < 4; k++)
+      total = total + longint'(capture_writes[k]);
+    return total;
+  endfunction
+
   task automatic test_virus();
+    longint round_writes;
+    longint writes_mark;
+    longint stream_start;
+    longint from_time;
+    longint from_cycle;
+    longint from_captures;
+    longint start_cycle;
+    longint to_time;
+    longint window_cycles;
+    longint window_writes;
+    longint window_captures;
+
     set_scale(0, 32);
     ahb_write(REG_HOLDOFF, 32'h0);
-    start_periodic(word_of_rows(48, 55, 48, 55, 48, 55, 48, 55), 1, 0);
-    wait_record_count(4, 20000, "virus warm-up");
-    $display("FIGURE virus_from_ns %0d", $time);
-    smp_wait(4000);
-    $display("FIGURE virus_to_ns %0d", $time);
-    stop_periodic("virus");
+
+    // Counters preloaded
+    // Hits would take 32,767 rounds of 1,024 cycles to reach this value, so the bank models load it.
+    for (int c = 0; c < 256; c++)
+      for (int r = 0; r < 128; r++)
+        raster[c][r] = VIRUS_COUNT;
+    preload_raster(0, 127);
+    mark_bank_accesses();
+
+    // Records booked ahead, the round's bank writes apart
+    round_writes = 0;
+    for (int j = 0; j < VIRUS_RECORDS; j++) begin
+      record_words.delete();
+      for (int k = 0; k < 32; k++)
+        record_words.push_back(stripe_word(j % VIRUS_ROUND));
+      model_add_record(1, config_offset, config_gain, 1);
+      if (j == VIRUS_ROUND - 1)
+        for (int k = 0; k < BANKS; k++)
+          round_writes = round_writes + stripe_writes[k];
+    end
+    $display("INFO virus: counters at %0d, %0d records at N=1 on stripes 0 to %0d in turn, a trigger every %0d cycles",
+             VIRUS_COUNT, VIRUS_RECORDS, VIRUS_ROUND - 1, VIRUS_PERIOD);
+
+    // Continuous capture
+    // With PRETRIGGER = 31 a record is the 32 words up to its trigger, and its capture runs
+    // from the cycle after the previous trigger. The first half of each period is overwritten
+    // before the trigger, and its words alternate between all-zero and all-one samples to
+    // toggle the capture data path.
+    set_acquisition(1, 31, 1'b1);
+    wait_status(STATUS_CAPTURING, STATUS_CAPTURING, 4000, "virus capture start");
+    stream_start = stream_taken;
+    for (int j = 0; j < VIRUS_RECORDS; j++)
+      for (int k = 0; k < VIRUS_PERIOD; k++)
+        if (k < VIRUS_PERIOD - 32)
+          stream_queue.push_back({1'b0, (k % 2 == 0) ? 64'h0 : ~64'h0});
+        else
+          stream_queue.push_back({k == VIRUS_PERIOD - 1, stripe_word(j % VIRUS_ROUND)});
+
+    // Window start
+    // The window runs from the falling edge before the round's first bank write to the
+    // falling edge after its last, as the bank models count them.
+    writes_mark = bank_write_total();
+    start_cycle = smp_cycle;
+    @(negedge clk_smp);
+    from_time     = $time;
+    from_cycle    = smp_cycle;
+    from_captures = capture_write_total();
+    while (bank_write_total() == writes_mark) begin
+      from_time     = $time;
+      from_cycle    = smp_cycle;
+      from_captures = capture_write_total();
+      @(negedge clk_smp);
+      if (smp_cycle - start_cycle > 4 * VIRUS_PERIOD) begin
+        fail("virus: no bank write after the first trigger");
+        break;
+      end
+    end
+    $display("FIGURE virus_from_ns %0d", from_time);
+
+    // Window end
+    while (bank_write_total() - writes_mark < round_writes) begin
+      @(negedge clk_smp);
+      if (smp_cycle - from_cycle > 2 * VIRUS_ROUND * VIRUS_PERIOD) begin
+        fail($sformatf("virus: %0d of the round's %0d bank writes", bank_write_total() - writes_mark,
+                       round_writes));
+        break;
+      end
+    end
+    to_time = $time;
+    $display("FIGURE virus_to_ns %0d", to_time);
+
+    window_cycles   = smp_cycle - from_cycle;
+    window_writes   = bank_write_total() - writes_mark;
+    window_captures = capture_write_total() - from_captures;
+    $display("INFO virus window: %0d cycles, %0d bank writes (%0.3f per bank and cycle), %0d capture RAM writes (%0.3f per cycle)",
+             window_cycles, window_writes, real'(window_writes) / real'(window_cycles * BANKS), window_captures,
+             real'(window_captures) / real'(window_cycles));
+    if (window_writes != round_writes)
+      fail($sformatf("virus window holds %0d bank writes, its round %0d", window_writes, round_writes));
+    if (window_cycles != VIRUS_ROUND * VIRUS_PERIOD)
+      fail($sformatf("virus window takes %0d cycles, its round %0d", window_cycles, VIRUS_ROUND * VIRUS_PERIOD));
+    if (window_captures != 2 * window_cycles)
+      fail($sformatf("virus window holds %0d capture RAM writes in %0d cycles, full rate is two a cycle",
+                     window_captures, window_cycles));
+
+    // ENABLE falls while the last record is captured, which then ends at its trigger
+    while (stream_taken < stream_start + (VIRUS_RECORDS - 1) * VIRUS_PERIOD + 8)
+      @(negedge clk_smp);
+    set_acquisition(1, 31, 1'b0);
+    stream_wait_empty();
+    wait_all_drawn("virus records");
+    wait_status(STATUS_CAPTURING | STATUS_DRAWING, 32'h0, 4000, "virus: acquisition idle");
     drain_and_check(0, 0, "virus frame");
+    check_bank_accesses(1, "virus bank accesses");
     long_stripe_run();
   endtask
 
