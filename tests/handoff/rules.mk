@@ -44,10 +44,13 @@ $(VERILATOR_CELLS): $(KIT_CELLS)
 # --------------------------------------------------------------
 # The testbench's virus run is made twice from one build. The first run
 # gives the verdict and the window (FIGURE virus_from_ns, virus_to_ns),
-# the second writes the VCD of that window and stops at its end.
+# the second writes the VCD of that window and stops at its end. The dump
+# starts ten cycles early, so that the summary sees the bank reads behind
+# the first writes of the window.
 VIRUS_BENCH = $(VIRUS_BUILD)/obj/vbench
 VIRUS_VCD   = $(VIRUS_BUILD)/virus.vcd
 VIRUS_ARGS  = +test=virus +period_ns=10
+VIRUS_LEAD  = 100
 SIGNOFF_POWER_TOP       = $(BUILD_DIR)/signoff/rasterizer/power
 SIGNOFF_POWER_PARTITION = $(BUILD_DIR)/signoff/raster_partition/power
 
@@ -68,14 +71,16 @@ virus-activity: $(VIRUS_BENCH)
 	from=$$(awk '$$1 == "FIGURE" && $$2 == "virus_from_ns" { print $$3 }' $(VIRUS_BUILD)/virus_run.log) && \
 	  to=$$(awk '$$1 == "FIGURE" && $$2 == "virus_to_ns" { print $$3 }' $(VIRUS_BUILD)/virus_run.log) && \
 	  test -n "$$from" && test -n "$$to" && \
-	  cd $(REPO_ROOT) && $(VIRUS_BENCH) $(VIRUS_ARGS) +activity_from_ns=$$from +activity_to_ns=$$to \
+	  cd $(REPO_ROOT) && $(VIRUS_BENCH) $(VIRUS_ARGS) +activity_from_ns=$$((from - $(VIRUS_LEAD))) +activity_to_ns=$$to \
 	    +activity_file=$(VIRUS_VCD) > $(VIRUS_BUILD)/window_run.log 2>&1 && \
 	  grep -q "^FIGURE virus_from_ns $$from\$$" $(VIRUS_BUILD)/window_run.log && \
+	  grep -q "^ACTIVITY from $$((from - $(VIRUS_LEAD)))\.000 ns" $(VIRUS_BUILD)/window_run.log && \
 	  grep -q '^ACTIVITY to ' $(VIRUS_BUILD)/window_run.log && \
 	  ! grep -q '^ERROR\|%Error' $(VIRUS_BUILD)/window_run.log && \
 	  python3 $(HANDOFF_TESTS)/virus_summary.py --vcd $(VIRUS_VCD) --log $(VIRUS_BUILD)/virus_run.log \
 	    --from-ns $$from --to-ns $$to --source "RTL, Verilator testbench run test=virus" \
 	    --power-top $(SIGNOFF_POWER_TOP) --power-partition $(SIGNOFF_POWER_PARTITION) \
+	    --config-top signoff/rasterizer.toml --config-partition signoff/raster_partition.toml \
 	    --out $(VIRUS_BUILD)/virus_summary.txt
 
 # The summary must refuse a window that the VCD does not cover
@@ -86,6 +91,7 @@ virus-activity-fails:
 	  ! python3 $(HANDOFF_TESTS)/virus_summary.py --vcd $(VIRUS_VCD) --log $(VIRUS_BUILD)/virus_run.log \
 	    --from-ns $$from --to-ns $$((to + 10000)) --source "wrong window" \
 	    --power-top $(SIGNOFF_POWER_TOP) --power-partition $(SIGNOFF_POWER_PARTITION) \
+	    --config-top signoff/rasterizer.toml --config-partition signoff/raster_partition.toml \
 	    --out $(VIRUS_BUILD)/wrong_window.txt > $(VIRUS_BUILD)/wrong_window.log 2>&1
 	cat $(VIRUS_BUILD)/wrong_window.log
 	grep -q 'not the window' $(VIRUS_BUILD)/wrong_window.log

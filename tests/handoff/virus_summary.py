@@ -7,6 +7,7 @@ import argparse
 import datetime
 import os
 import sys
+import tomllib
 from collections import defaultdict
 
 SMP_PERIOD_NS = 10.0
@@ -63,6 +64,21 @@ def find_code(variables, *suffix):
 
 
 # --------------------------------------------------------------
+# Sign-off power settings
+# --------------------------------------------------------------
+
+def power_settings(path):
+    # The [power] table of a sign-off configuration and of the files that it includes
+    with open(path, "rb") as handle:
+        settings = tomllib.load(handle)
+    power = dict(settings.get("power", {}))
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        power.update(power_settings(name))
+    return power
+
+
+# --------------------------------------------------------------
 # Units
 # --------------------------------------------------------------
 
@@ -87,6 +103,8 @@ def main():
     parser.add_argument("--source", required=True)
     parser.add_argument("--power-top", required=True)
     parser.add_argument("--power-partition", required=True)
+    parser.add_argument("--config-top", required=True)
+    parser.add_argument("--config-partition", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -110,7 +128,7 @@ def main():
             for port in ("seg_valid", "seg_ready", "seg_row_low", "seg_row_high"):
                 probes[(partition, port)] = find_code(variables, "dut", partition, port)
             for b in range(4):
-                for port in ("write_enable", "write_data"):
+                for port in ("write_enable", "write_address", "write_data", "read_enable", "read_address", "read_data"):
                     probes[(partition, f"u_bank{b}", port)] = find_code(
                         variables, "dut", partition, f"u_bank{b}", "u_sram", port)
         for k in range(4):
@@ -126,22 +144,62 @@ def main():
         handshakes = defaultdict(int)
         one_stripe = defaultdict(int)
         capture_writes = defaultdict(int)
-        bank_writes = 0
+        capture_words = 0
+        bank_writes = defaultdict(int)
         carry_bits = []
-        counter_low = None
-        counter_high = None
+        values_before = []
+        values_after = []
+        unchanged = 0
+        unknown = 0
+        # Last value seen of each bank word, from its reads and writes, and the read in flight
+        shadow = defaultdict(dict)
+        read_pending = {}
         time = None
         pending = []
         first_time = None
         last_time = None
 
+        def bank_edge(bank, counting):
+            # The macro reads on one edge and shows the word until the next, so a read is
+            # resolved at the following edge, ahead of that edge's write.
+            nonlocal unchanged, unknown
+            words = shadow[bank]
+            if bank in read_pending:
+                words[read_pending.pop(bank)] = current.get(probes[bank + ("read_data",)], 0)
+            if current.get(probes[bank + ("write_enable",)], 0):
+                address = current.get(probes[bank + ("write_address",)], 0)
+                word = current.get(probes[bank + ("write_data",)], 0)
+                if counting:
+                    bank_writes[bank] += 1
+                    old = words.get(address)
+                    for shift in (0, 16):
+                        after = (word >> shift) & 0xFFFF
+                        if old is None:
+                            unknown += 1
+                            continue
+                        before = (old >> shift) & 0xFFFF
+                        if after == before:
+                            unchanged += 1
+                        else:
+                            carry_bits.append(bin(after ^ before).count("1"))
+                            values_before.append(before)
+                            values_after.append(after)
+                words[address] = word
+            if current.get(probes[bank + ("read_enable",)], 0):
+                read_pending[bank] = current.get(probes[bank + ("read_address",)], 0)
+
         def settle():
-            nonlocal edges, bank_writes, counter_low, counter_high
+            nonlocal edges, capture_words
             clock_rises = False
             for code, value in pending:
                 if code == clock and current.get(code, 0) == 0 and value == 1:
                     clock_rises = True
-            if clock_rises and time is not None and window_ps[0] < time <= window_ps[1]:
+            in_window = time is not None and window_ps[0] < time <= window_ps[1]
+            if clock_rises:
+                for p in range(4):
+                    for b in range(4):
+                        bank_edge((f"u_partition{p}", f"u_bank{b}"), in_window)
+            if clock_rises and in_window:
                 edges += 1
                 for p in range(4):
                     partition = f"u_partition{p}"
@@ -153,21 +211,14 @@ def main():
                         high = current.get(probes[(partition, "seg_row_high")], 0)
                         if low // 8 == high // 8:
                             one_stripe[partition] += 1
-                    for b in range(4):
-                        if current.get(probes[(partition, f"u_bank{b}", "write_enable")], 0):
-                            bank_writes += 1
-                            word = current.get(probes[(partition, f"u_bank{b}", "write_data")], 0)
-                            for counter in (word & 0xFFFF, word >> 16):
-                                if counter:
-                                    carry_bits.append(bin(counter ^ (counter - 1)).count("1"))
-                                    counter_low = counter if counter_low is None else min(counter_low, counter)
-                                    counter_high = counter if counter_high is None else max(counter_high, counter)
+                enables = [current.get(probes[(f"u_capture_ram{k}", "write_enable")], 0) for k in range(4)]
                 for k in range(4):
-                    if current.get(probes[(f"u_capture_ram{k}", "write_enable")], 0):
-                        capture_writes[k] += 1
+                    capture_writes[k] += enables[k]
+                if (enables[0] and enables[1]) or (enables[2] and enables[3]):
+                    capture_words += 1
             for code, value in pending:
                 old = current.get(code)
-                if old is not None and old != value and time is not None and time <= window_ps[1]:
+                if old is not None and old != value and in_window:
                     toggles[code] += bin(old ^ value).count("1")
                 current[code] = value
             pending.clear()
@@ -240,30 +291,43 @@ def main():
     add(f"{'Capture RAM':<16}{'writes':>10}{'per cycle':>11}")
     for k in range(4):
         add(f"{'u_capture_ram' + str(k):<16}{capture_writes[k]:>10}{capture_writes[k] / edges:>11.3f}")
+    add(f"{'64-bit words':<16}{capture_words:>10}{capture_words / edges:>11.3f}")
     add("")
+    add(f"{'Bank writes':<16}{'bank 0':>10}{'bank 1':>10}{'bank 2':>10}{'bank 3':>10}{'per bank and cycle':>20}")
+    for p in range(4):
+        partition = f"u_partition{p}"
+        counts = [bank_writes[(partition, f"u_bank{b}")] for b in range(4)]
+        add(f"{partition:<16}" + "".join(f"{count:>10}" for count in counts) + f"{sum(counts) / edges / 4:>20.3f}")
+    total_writes = sum(bank_writes.values())
+    add(f"{'all 16 banks':<16}{total_writes:>40}{total_writes / edges / 16:>20.3f}")
+    add("")
+    add("A counter of a written word is an increment when its value changes, and its carry length is the")
+    add("number of its bits that change.")
+    add("")
+    add(f"Increments       {len(carry_bits)} in {total_writes * 2} written counters, {unchanged} written back unchanged, "
+        f"{unknown} with no earlier value in the VCD")
     if carry_bits:
-        add(f"Bank writes      {bank_writes} over 16 banks ({bank_writes / edges / 16:.3f} per bank and cycle)")
-        add(f"Counter values   {counter_low} to {counter_high} in the written words")
+        add(f"Counter values   {min(values_before)} to {max(values_before)} before an increment, "
+            f"{min(values_after)} to {max(values_after)} after it")
         add(f"Carry length     {sum(carry_bits) / len(carry_bits):.2f} bits flipped per increment on average, "
-            f"{max(carry_bits)} at most")
-    else:
-        add(f"Bank writes      {bank_writes}, none with a nonzero counter")
+            f"{min(carry_bits)} at least, {max(carry_bits)} at most")
     add("")
 
     # The plan's virus against the window
-    segments_met = all(handshakes[f"u_partition{p}"] >= edges - 1 and
+    segments_met = all(handshakes[f"u_partition{p}"] == edges and
                        one_stripe[f"u_partition{p}"] == handshakes[f"u_partition{p}"] for p in range(4))
-    capture_rate = sum(capture_writes.values()) / edges
     add("Workload against the power virus of the specification")
     add("")
-    add(f"One-stripe segment per partition and cycle   {'met' if segments_met else 'not met'}")
-    add(f"Capture writes at full rate                  {'met' if capture_rate >= 1.98 else 'not met'}, "
-        f"{capture_rate:.3f} RAM writes per cycle against 2 (one 64-bit word into a half of two RAMs)")
+    add(f"One-stripe segment per partition and cycle   {'met' if segments_met else 'not met'}, "
+        f"{min(handshakes[f'u_partition{p}'] for p in range(4)) / edges:.3f} segments per cycle in the slowest partition")
+    add(f"Capture writes at full rate                  {'met' if capture_words == edges else 'not met'}, "
+        f"{capture_words / edges:.3f} words of 64 bits per cycle against 1 "
+        f"({sum(capture_writes.values()) / edges:.3f} RAM writes against 2)")
     if carry_bits:
         add(f"Counter carries                              {sum(carry_bits) / len(carry_bits):.2f} bits per "
-            f"increment, longest carry {max(carry_bits)} of 16 bits")
+            f"increment, {min(carry_bits)} at least and {max(carry_bits)} at most")
     else:
-        add("Counter carries                              not met, no counter written")
+        add("Counter carries                              not met, no counter incremented")
     add("")
     add("Toggle rate by level")
     add("")
@@ -293,8 +357,9 @@ def main():
     totals = {}
     for level, path in reports:
         table = os.path.join(path, "instances.tsv")
+        shown = os.path.relpath(table) if not os.path.relpath(table).startswith("..") else table
         if not os.path.isfile(table):
-            add(f"{level:<10} no report at {table}")
+            add(f"{level:<10} no report at {shown}")
             continue
         sums = [0.0, 0.0, 0.0, 0.0]
         macros = 0.0
@@ -314,7 +379,6 @@ def main():
                 count += 1
         totals[level] = sums[3]
         stamp = datetime.datetime.fromtimestamp(os.path.getmtime(table), datetime.timezone.utc)
-        shown = os.path.relpath(table) if not os.path.relpath(table).startswith("..") else table
         add(f"{level:<10} {shown} of {stamp:%Y-%m-%d %H:%M} UTC")
         add(f"{level:<10} {count} instances, internal {sums[0] * 1e3:.2f} mW, switching {sums[1] * 1e3:.2f} mW, "
             f"leakage {sums[2] * 1e6:.1f} uW, total {sums[3] * 1e3:.2f} mW, of which SRAM macros {macros * 1e3:.2f} mW")
@@ -322,8 +386,14 @@ def main():
         add(f"die        top {totals['top'] * 1e3:.2f} mW + 4 x partition {totals['partition'] * 1e3:.2f} mW = "
             f"{(totals['top'] + 4 * totals['partition']) * 1e3:.2f} mW")
     add("")
-    add("The limits name the power run (test=virus) but no window, so the sign-off power figures")
-    add("average the whole run, from reset to the end of its long stripe run, and not this window.")
+    for level, path in (("top", args.config_top), ("partition", args.config_partition)):
+        power = power_settings(path)
+        if "from_ns" in power and "to_ns" in power:
+            add(f"The {level}'s sign-off power run ({power.get('workload', 'no workload named')}) takes the window "
+                f"from {power['from_ns']} to {power['to_ns']}.")
+        else:
+            add(f"The {level}'s sign-off power run ({power.get('workload', 'no workload named')}) names no window "
+                f"and averages the whole run.")
     add("The top's report gives the partition instances no power, so the die figure adds the")
     add("partition report four times.")
 
