@@ -230,8 +230,11 @@
   // Power virus
   // ============================================================
 
-  // Counters one increment below a carry through all 16 bits
-  localparam int VIRUS_COUNT   = 32767;
+  // Counters one increment below a carry through all 16 bits or through the low 8, in
+  // alternate columns of each partition. Each bank then reads, carries and writes other data in
+  // every cycle, so its data nets and incrementer toggle as well.
+  localparam int VIRUS_COUNT_EVEN = 16'h7FFF;
+  localparam int VIRUS_COUNT_ODD  = 16'h807F;
 
   // A round of 16 records at N = 1, record r on stripe r, hits every counter once, except
   // seven of each stripe's eight in column 255, whose one segment pairs the last sample with
@@ -279,10 +282,10 @@
     ahb_write(REG_HOLDOFF, 32'h0);
 
     // Counters preloaded
-    // Hits would take 32,767 rounds of 1,024 cycles to reach this value, so the bank models load it.
+    // Hits would take 32,767 rounds of 1,024 cycles to reach these values, so the bank models load them.
     for (int c = 0; c < 256; c++)
       for (int r = 0; r < 128; r++)
-        raster[c][r] = VIRUS_COUNT;
+        raster[c][r] = ((c / 4) % 2 == 0) ? VIRUS_COUNT_EVEN : VIRUS_COUNT_ODD;
     preload_raster(0, 127);
     mark_bank_accesses();
 
@@ -297,8 +300,8 @@
         for (int k = 0; k < BANKS; k++)
           round_writes = round_writes + stripe_writes[k];
     end
-    $display("INFO virus: counters at %0d, %0d records at N=1 on stripes 0 to %0d in turn, a trigger every %0d cycles",
-             VIRUS_COUNT, VIRUS_RECORDS, VIRUS_ROUND - 1, VIRUS_PERIOD);
+    $display("INFO virus: counters at 0x%04h and 0x%04h, %0d records at N=1 on stripes 0 to %0d in turn, a trigger every %0d cycles",
+             VIRUS_COUNT_EVEN, VIRUS_COUNT_ODD, VIRUS_RECORDS, VIRUS_ROUND - 1, VIRUS_PERIOD);
 
     // Continuous capture
     // With PRETRIGGER = 31 a record is the 32 words up to its trigger, and its capture runs
