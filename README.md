@@ -160,15 +160,13 @@ Other targets:
 
 | Target                 | Result |
 |------------------------|--------|
-| `make signoff`         | release 1.4: the base (`make base`), the functional ECO of its top (`make top-final LAYOUT=eco`), both whole sign-off runs, flat timing, flat IR, final targets, scan shift of the final netlists, the four-state simulation, memory BIST of the final netlists, the hand-off views and the top LEF's comparison with release 1.3's; it runs every step and fails at the end if one failed |
-| `make base`            | release 1.3's layout of both levels, rebuilt from its commit at 12 threads in `build/base` and compared file by file with run R27's (`base-check`; `base-check-fails` moves one cell, which must fail it) |
-| `make top-final LAYOUT=eco` | the functional ECO on the base top: new RTL synthesis, patch (`flow/eco/eco_patch.py`), placement on free sites with every start cell locked, clock, reset and scan enable leaves, scan segment, routing of the touched nets on the free tracks, detours routed again, two repair rounds on their own extractions (buffers on slow stages and on drivers over their limits, sizing in place, hold in every mode), diodes on the remaining antenna violations, fill, final views and a close-up of the patch |
+| `make signoff`         | both levels from RTL to GDS (the partition first, since the top reads its routed views), both whole sign-off runs, flat timing, flat IR, final targets, scan shift of the final netlists, the four-state simulation, memory BIST of the final netlists and the hand-off views; it runs every step and fails at the end if one failed |
 | `make handoff`         | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of both levels in `build/handoff`, checked against the sign-off runs, with the flat IR maps |
 | `make virus-activity`  | VCD of the virus window from the RTL bench and its summary (`tests/handoff/virus_summary.txt`) |
 | `make bist-final`      | memory BIST of all 20 macros through the TAP on the final netlists (`bist-final-fault` with two planted faults) |
 | `make mutant-proof`    | k-induction proofs that partition mutant 6 equals the design at the splitter's outputs and top mutant 10 at every bank output that the partition reads (`mutant-proof-fails` runs a wrong copy of each, which must fail) |
 | `make partition-final` | partition stages to GDS: synthesis, floorplan, scan, grid, placement, clock tree, routing, repair on extracted parasitics, final views and stream-out |
-| `make top-final`       | (without `LAYOUT=eco`) the full flow's top stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, two rounds of repair on extracted parasitics scaled as sign-off scales them, in every mode (`top-eco`, `top-eco2`), final views and stream-out |
+| `make top-final`       | the top's stages to GDS, on the partition's views (`VIEWS_FROM=final` for the routed partition's, `cts` for its built tree): clock tree, routing, two rounds of repair on extracted parasitics scaled as sign-off scales them, in every mode (`top-eco`, `top-eco2`), final views and stream-out |
 | `make place`           | both levels placed, flat IR estimate, early sign-off of both placed databases |
 | `make flat-timing`     | flat timing across both levels in sta, every mode at both corners, from the whole sign-off runs |
 | `make flat-ir`         | flat static IR of the die at 1.25 times virus power, on a database merged from both levels |
