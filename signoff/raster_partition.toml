@@ -40,10 +40,12 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"
 
+# In shift, scan_en keeps 15 ns of the tck period inside and every
+# other port 5 ns (flow/raster_partition/shift.sdc)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 45.0]
+input_ns = [0.0, 35.0]
 output_ns = [0.0, 45.0]
 driver = "sg13g2_buf_4"
 load_ff = 10

@@ -10,8 +10,8 @@ set_clock_uncertainty -setup 1.50 [get_clocks tck]
 set_clock_uncertainty -hold  0.05 [get_clocks tck]
 
 # Mode: scan chains shifting and capturing. scan_en is left free and
-# timed like the other inputs, because the partition has no capture
-# mode of its own and the tester lowers scan_en for the capture pulse.
+# timed, because the partition has no capture mode of its own and the
+# tester lowers scan_en for the capture pulse.
 set_case_analysis 1 [get_ports test_mode]
 
 # Mode: the tester holds the reset released while it shifts, and
@@ -43,10 +43,17 @@ set_max_fanout 8 [current_design]
 source /opt/signoff/sdc.tcl
 set inside_ns  5.0
 set outside_ns [expr {50.0 - $inside_ns}]
-set timed_inputs [get_ports -filter "direction == input" {seg_* drain_* cfg_* bist_* scan_in* scan_en}]
+set timed_inputs [get_ports -filter "direction == input" {seg_* drain_* cfg_* bist_* scan_in*}]
 set timed_outputs [all_outputs]
 
 set_input_delay  {*}[at_mean_arrival tck] -max $outside_ns $timed_inputs
 set_input_delay  {*}[at_mean_arrival tck] -min 0.0 $timed_inputs
+
+# scan_en reaches every scan flop and clock gate of the partition, and
+# of the 25 ns that its chip budget leaves inside, 15 ns go to the
+# partition and 10 ns to the top's wiring across the die.
+set scan_enable_inside_ns 15.0
+set_input_delay {*}[at_mean_arrival tck] -max [expr {50.0 - $scan_enable_inside_ns}] [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival tck] -min 0.0 [get_ports scan_en]
 set_output_delay {*}[at_mean_arrival tck] -max $outside_ns $timed_outputs
 set_output_delay {*}[at_mean_arrival tck] -min 0.0 $timed_outputs
