@@ -1012,7 +1012,10 @@ input, so their recovery and removal are timed at every register against
 ``tck``.
 
 At most 3 ns of the period is spent inside the partition on any port path,
-and the top has the other 7 ns. The longest segment run, from the slot to
+and the top has the other 7 ns. Against ``tck`` the partition keeps 5 ns
+on its port paths and 15 ns on ``scan_en``, whose buffer tree reaches
+every scan flop and clock gate, so the top's wiring of ``scan_en`` across
+the die has 10 ns of the 25 ns that its input delay leaves inside. The longest segment run, from the slot to
 the input group of ``u_partition1``, is about 2.2 mm and takes about 2 ns
 with a repeater every 0.5 mm (estimate). The longest run of all is
 ``cfg_busy`` of ``u_partition2``, from its input group at the west end of
