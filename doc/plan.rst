@@ -1324,7 +1324,9 @@ at both corners. It fails on negative slack, an unconstrained endpoint or
 an unannotated loaded net. It also finds the registers on the ports of
 each partition copy and holds each of them to within 300 ps of the mean
 arrival of all copies' port registers, the rule that the port budgets of
-each level follow. The flat static IR analysis of section 8.4 runs on the
+each level follow. In ``shift`` and ``capture``, where ``tck`` times the
+ports and ``scan_en`` makes every scan flop a port register, the bound is
+the 1.5 ns setup uncertainty of ``tck``, as at sign-off. The flat static IR analysis of section 8.4 runs on the
 whole die at 1.25 times the virus power. It merges each partition copy's
 cells and grid into the top database, gives every instance its virus
 power from the sign-off power runs of both levels, and feeds each rail at

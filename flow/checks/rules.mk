@@ -25,7 +25,14 @@ FLAT_NETLISTS    ?= $(SIGNOFF_OUT)/rasterizer/layout/final.v $(SIGNOFF_OUT)/rast
 FLAT_SPEF        ?= $(SIGNOFF_OUT)/rasterizer/parasitics/CORNER.spef
 FLAT_BLOCK_SPEF  ?= $(SIGNOFF_OUT)/raster_partition/parasitics/CORNER.spef
 FLAT_REPORTS     ?= $(CHECKS_BUILD)/flat_timing
-FLAT_SKEW_LIMIT  ?= 0.30
+# Port registers of the copies against the mean of all copies: the port
+# budgets' 0.30 ns in the clk_smp modes, and the 1.5 ns setup uncertainty
+# of tck in shift and capture, where scan_en makes every scan flop a port
+# register
+FLAT_SKEW_LIMIT_func    ?= 0.30
+FLAT_SKEW_LIMIT_mbist   ?= 0.30
+FLAT_SKEW_LIMIT_shift   ?= 1.50
+FLAT_SKEW_LIMIT_capture ?= 1.50
 FLAT_DERATE      ?= 0.05
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -42,7 +49,7 @@ env FLAT_DESIGN=$(FLAT_DESIGN) FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_NETLISTS=
   FLAT_SPEF=$(subst CORNER,$(SIGNOFF_CORNER_$(2)),$(FLAT_SPEF)) \
   FLAT_BLOCK_SPEF=$(subst CORNER,$(SIGNOFF_CORNER_$(2)),$(FLAT_BLOCK_SPEF)) \
   FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) \
-  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_DERATE=$(FLAT_DERATE) FLAT_REPORT=$(4)/$(1)_$(2).txt \
+  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT_$(1)) FLAT_DERATE=$(FLAT_DERATE) FLAT_REPORT=$(4)/$(1)_$(2).txt \
   $(STA) $(CHECKS_FLOW)/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
 endef
 
