@@ -15,7 +15,7 @@ The rasterizer is delivered as a hardened top level, ``rasterizer``, of
 and the ports are given in "Carnedd-RAW rasterizer: interface". This
 document gives what the chip needs to place, supply, time and test the
 block. Figures name the run that gave them. The views come from the
-final databases of run R27, which signed off both levels (release 1.3).
+final databases of run R36, which signed off both levels (release 1.5).
 
 The views are built by ``make handoff`` into ``build/handoff``, from the
 final databases and the sign-off runs that read them. They are listed in
@@ -78,15 +78,15 @@ The block has three clocks: ``clk_smp`` at 100 MHz, ``hclk`` at 50 MHz and
 ``tck`` at 20 MHz. In scan shift and capture ``tck`` clocks every register
 through the clock muxes. Each clock's tree is built inside the block, and
 the port budgets above are referred to the mean arrival at the port
-registers, so the chip sees an ideal clock at the pin. In run R27 the mean
+registers, so the chip sees an ideal clock at the pin. In run R36 the mean
 ``clk_smp`` arrival at the top's port registers, as sign-off counts it, is
-4.67 ns at the slow corner, 2.87 ns at the typical and 1.87 ns at the fast
-one, and no port register lies more than 0.330 ns from it (limit 0.5 ns).
+4.77 ns at the slow corner, 2.93 ns at the typical and 1.89 ns at the fast
+one, and no port register lies more than 0.477 ns from it (limit 0.5 ns).
 Inside a partition the mean arrival of all registers is 2.79 ns at the
 slow corner, and its port registers lie within 0.122 ns of their own mean
 (0.054 ns at the fast corner). Flat, the port registers of the four copies
-lie within 0.160 ns of the mean of all copies at the slow corner and
-within 0.085 ns at the fast corner (limit 0.30 ns).
+lie within 0.175 ns of the mean of all copies at the slow corner and
+within 0.099 ns at the fast corner (limit 0.30 ns).
 
 4 Resets
 ========
@@ -129,8 +129,8 @@ All 20 macros are tested through the TAP with the ``MBIST`` instruction
 register with ``ENABLE`` = 1, then with ``ENABLE`` = 1 and ``START`` = 1,
 and read the register until ``DONE`` = 1. Bits 7:4 give the capture RAMs
 and bits 23:8 the banks. A march takes 10,240 ``clk_smp`` cycles on the
-banks and 2,560 on the capture RAMs. On the final netlists of run R27, as
-on those of R11, R12 and R22, the time from the ``MBIST`` instruction to
+banks and 2,560 on the capture RAMs. On the final netlists of run R36, as
+on those of R11, R12, R22 and R27, the time from the ``MBIST`` instruction to
 ``DONE`` read through the TAP was 108.9 us, and a stuck bit planted in one
 bank and one capture RAM set exactly those two flags (``make bist-final``,
 ``make bist-final-fault``).
@@ -146,21 +146,23 @@ of cells and of every layer below TopMetal2 for the process monitor.
 
 The static IR-drop limit of 2% per rail at 1.25 times the power of the
 power virus is shared as 0.5% for a partition and 1.5% for the top
-(specification, section 8.4). In run R27 a partition drops at most 0.016%
-and the top 0.111% on their own pins at virus power. Flat, from the five
-taps of each rail and at 1.25 times virus power, the worst drop is 7.01 mV
-(0.584%, VDD) and 7.91 mV (0.659%, VSS), both in the top's own cells. The
-virus power is 152.5 mW for the top with its macros and 32.5 mW for each
-partition. Maps of each rail are in ``runs/images``.
+(specification, section 8.4). The virus power is taken over the virus
+window alone, 1,024 cycles from 12,550 to 22,790 ns of the ``virus`` run.
+In run R36 a partition drops at most 0.016% and the top 0.141% on their
+own pins at virus power. Flat, from the five taps of each rail and at 1.25 times virus
+power (321.5 mW), the worst drop is 8.21 mV (0.684%, VDD) and 8.35 mV
+(0.696%, VSS), both in the top's own cells at the east end of ``C``. The virus power is 257.2 mW
+for the top with its macros and 58.0 mW for each partition. Maps of each
+rail are in ``runs/images``.
 
 8 Figures
 =========
 
-The figures of the delivered databases are those of run R27
-(``runs/r25-release.rst``), and the README lists each target with its
-figure. Both levels give SIGNOFF PASS there. The top's setup is +0.144 ns
-and its hold +0.070 ns, and flat setup and hold pass in every mode
-(+0.144 and +0.046 ns).
+The figures of the delivered databases are those of run R36
+(``runs/r36-release.rst``), and the README lists each target with its
+figure. Both levels give SIGNOFF PASS there. The top's setup is +0.109 ns
+and its hold +0.033 ns, and flat setup and hold pass in every mode
+(+0.109 and +0.046 ns, run R37 on R36's build).
 
 9 Known limitations
 ===================
@@ -184,11 +186,10 @@ The other limitations are these:
 * The flow databases carry the platform's Metal1 and via resistances,
   which are lower than the technology LEF's for vias and higher for
   Metal1. The flat IR figure rests on them.
-* The power and IR figures above were taken with an earlier virus run, in
-  which capture wrote at about half its full rate, counter carries were
-  short (1.98 bits an increment) and the power averaged the whole run. The
-  present virus run writes capture at full rate and carries through all 16
-  bits in its window, and the figures will change with the next sign-off.
+* The virus run loads its counters through the bank models of the
+  testbench, because hits alone would take 32,767 rounds of 1,024 cycles
+  to reach 0x7FFF. Column 255 takes one row a stripe at N = 1, so 96 of
+  its 128 counters are not written in the window.
 
 10 Release 1.4
 ==============
@@ -222,3 +223,32 @@ table.
    partition               unchanged, release 1.3's GDS and abstract
    ======================= =============================================================
 
+
+11 Release 1.5
+==============
+
+Release 1.5 is a new layout of both levels by the full flow from the RTL
+of release 1.4 with the changes below, and is signed off at both levels
+(release notes, section 7, run R36). What it changes for the chip is
+given in the following table.
+
+.. table:: Changes of release 1.5
+
+   ======================= =============================================================
+   Item                    Change
+   ======================= =============================================================
+   ``STATUS.BUSY``         reads 1 while ``rst_smp_n`` is asserted, as the partitions
+                           are in reset (``STATUS`` reads 0x002 there from three
+                           ``hclk`` cycles after the assertion); it read 0 before
+   ``scan_en``             timed against ``tck`` with its 25 ns input delay in the
+                           top's capture mode, the partition's shift mode and flat
+                           timing; it was held by case analysis in every mode before
+   partition Liberty       ``scan_en`` has setup and hold arcs to ``clk_smp``, so a
+                           top that instantiates the partition times it
+   partition layout        GDS, DEF, netlist, SPEF and LEF equal to release 1.4's
+                           (the views are written anew)
+   top layout              a new placement, tree and routing; the hand-off LEF equals
+                           release 1.4's in every line but its header and the pins'
+                           ANTENNA* areas
+   power and IR            taken over the virus window alone (section 7)
+   ======================= =============================================================

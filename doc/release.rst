@@ -3,7 +3,7 @@
 .. ==============================================================
 
 =======================================
-Carnedd-RAW rasterizer: release 1.3
+Carnedd-RAW rasterizer: release notes
 =======================================
 
 1 Runs
@@ -177,3 +177,83 @@ be run (``signoff/pending``). Release 1.3 stays buildable from its commit
 
 What changes for chip integration is in the integration notes,
 section 10.
+
+7 Release 1.5
+=============
+
+7.1 Runs
+--------
+
+Release 1.5 is a new layout of both levels by the full flow, and is
+signed off at both levels. It comes from run R36 (``runs/r36-release.rst``):
+one ``make signoff NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record`` on
+commit ``c86ad72``, in a checkout whose ``build/`` held the stages of both
+levels, built at 12 threads by the same flow from an empty ``build/``. The
+partition and the top's synthesis and floorplan were built on
+``c66dde6``, the top's scan to tree stages on ``d658d14`` and its routing
+to final stages on ``206ed79``. The later commits change no file that a
+layout stage reads, and every stage check of R36 found its
+result current. The functional ECO of release 1.4 is not part of the
+build. Its scripts stay in ``flow/eco`` and run at commit ``8a9eaec``.
+
+7.2 Verdicts
+------------
+
+.. table:: Verdicts of release 1.5 (run R36)
+
+   ======================= ===================================================
+   Level or check          Verdict
+   ======================= ===================================================
+   ``raster_partition``    SIGNOFF PASS, 34 checks
+   ``rasterizer``          SIGNOFF PASS, 34 checks
+   flat timing             PASS in R37: setup +0.109 ns and hold +0.046 ns in
+                           every mode, the copies' port registers at most
+                           0.175 ns from their mean in ``func`` and
+                           ``mbist`` (limit 0.30) and 0.560 ns in
+                           ``capture`` (limit 1.5); R36 failed that bound
+                           in ``capture`` with 0.30
+   flat IR                 PASS, 0.684% (VDD) and 0.696% (VSS) at 1.25 times
+                           virus power, limit 2%
+   final targets           PASS, the partition's port registers at most
+                           0.122 ns from their mean (limit 0.20)
+   scan shift, final       PASS, partition 2 of 2 chains, top 8 of 8
+   four-state simulation   PASS, 15 of 15
+   memory BIST, final      PASS, 108.9 us, all 20 macros
+   hand-off views          built and read back, SDC check 14 of 14 cases; the
+                           top LEF equals release 1.4's but for the pins'
+                           ANTENNA* areas
+   ======================= ===================================================
+
+7.3 Changes
+-----------
+
+* ``STATUS.BUSY`` reads 1 while ``rst_smp_n`` is asserted. The
+  ``clk_smp`` register ahead of the status synchronizers resets its
+  ``BUSY`` bit to 1, as the partitions are in reset with it. The
+  ``resets`` run reads ``STATUS`` through a 40-cycle ``rst_smp_n`` and
+  failed before the change with 0x000 in every read.
+* ``scan_en`` is timed against ``tck``: at the top in ``capture``, where
+  it is free, with its 25 ns input delay, and at the partition in
+  ``shift``, where it is free and keeps 15 ns of the period inside. The
+  partition's Liberty views carry its arcs. Before, every mode held it by
+  case analysis.
+* Sign-off power of both levels takes the virus window alone
+  (``[power]`` ``from_ns`` and ``to_ns``). The virus run loads every
+  counter through the bank models to 0x7FFF or 0x807F, in alternate
+  columns, and its 1,024-cycle window gives every partition a one-stripe
+  segment each cycle, capture one 64-bit word each cycle, and increments
+  that flip 12.01 bits on average (8 at least, 16 at most).
+* The flat timing bounds the copies' port registers by 0.30 ns in
+  ``func`` and ``mbist`` and by 1.5 ns, the setup uncertainty of ``tck``,
+  in ``shift`` and ``capture``, where ``scan_en`` makes every scan flop a
+  port register.
+* The top's global route keeps 0.10 of Metal3 and none of Metal5 in
+  reserve, which cleared an overflow of 18 at the slot's corner on ``C``.
+  A chain that ends on first stages of synchronizers takes the nearest
+  other flop to its end.
+* The partition's layout is release 1.4's, equal in its GDS, DEF, netlist,
+  SPEF and LEF. Its power at the virus is 58.0 mW, against 32.5 mW over
+  the whole earlier virus run.
+
+What changes for chip integration is in the integration notes,
+section 11.

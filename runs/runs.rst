@@ -368,7 +368,27 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - 0
      - 395,701
+   * - R36
+     - raster_partition
+     - release run, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 219,711
+   * - R36
+     - rasterizer
+     - release run, new layout, SIGNOFF PASS
+     - +0.109
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 389,642
 
+R36's figures come from the sign-off command's own extraction (record of
+R36).
 R33's and R34's figures come from the sign-off command's own extraction
 (record of R33; R31 and R35 ran no sign-off). R32 was a release run
 stopped during the base (record of R31). R28's figures come from the sign-off command's own extraction, its top's
@@ -381,7 +401,7 @@ R17's and R19's from the flow's final stage on parasitics scaled as sign-off's (
 figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
-``runs/signoff.csv`` holds the main figures of both levels as R34's
+``runs/signoff.csv`` holds the main figures of both levels as R36's
 ``signoff run --record`` wrote them. R6 and R8 figures are
 from the clock-tree stage on estimated parasitics.
 
@@ -417,6 +437,9 @@ Records:
 * ``r33-release.rst``: the release run R33 of release 1.4, its
   continuation R34 with the antenna stage, and R35, which built the
   hand-off views and compared the top LEF.
+* ``r36-release.rst``: the release run R36 of release 1.5, a new layout
+  of both levels, with the scan and global-route faults of its build,
+  the partition's ``scan_en`` budget and the power virus.
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

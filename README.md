@@ -11,50 +11,49 @@ level, `rasterizer`, holds the sample path, the four 256x32 capture RAMs, the
 segment crossbar, the readout merge, an AHB-Lite register file and an IEEE
 1149.1 TAP that runs memory BIST on all 20 macros.
 
-![Routed top, run R27](runs/images/r27_rasterizer_routed.png)
+![Routed top, run R36](runs/images/r36_rasterizer_routed.png)
 
-The picture shows the routed top of run R27 (5,400 x 2,262.64 um): the
+The picture shows the routed top of run R36 (5,400 x 2,262.64 um): the
 slot with the top's logic and the four capture RAMs in the north-west, the
 four partitions (drawn as their abstracts) around the channel C in the
 middle, and the keep-out of the process monitor in the south-east corner.
 
 ## Status
 
-Release 1.4 (`doc/release.rst`, section 6) widens `HOLDOFF` (offset 0x0C)
-to 32 bits as a functional ECO on release 1.3's layout (specification,
-section 11), and is signed off at both levels. `make signoff` in this
-checkout builds it: `make base` rebuilds release 1.3's layout of both
-levels from its commit and compares it with R27's, and `make top-final
-LAYOUT=eco` patches the base top in scripted stages (`flow/eco`). Its
-release run R33 (`runs/r33-release.rst`), one `make signoff` on a clean
-checkout of `eb918d6` with an empty `build/`, rebuilt the base equal to
-R27's in all 13 compared files, gave SIGNOFF PASS at `raster_partition`,
-and failed only the antenna check at `rasterizer` (four nets, ratios 223
-to 263 against 200). Its continuation R34 on `e4a3fc4`, which adds a
-diode stage, ran the same command on R33's build and gave SIGNOFF PASS at
-both levels (29 and 31 checks), and passed flat timing, flat IR, the final
-targets, the scan shift of the final netlists through every chain, the
-four-state simulation and memory BIST. R35 on the same build built the
-hand-off views after two fixes of their assembly for the ECO layout, and
-found the top LEF equal to release 1.3's in every line but the antenna
-areas of 31 pins (section Hand-off of the run record). The figures of the
-table below are R34's, the top LEF's R35's. Release 1.4 thus comes from a clean run and its continuation;
-one `make signoff` of a single commit from a clean checkout is still to
-be run (`signoff/pending`). The trial R31 (`runs/r31-eco-trials.rst`)
-found the fixes that the trial R28 (`runs/r28-eco.rst`) left open.
+Release 1.5 (`doc/release.rst`, section 7) is signed off at both levels.
+It reads `STATUS.BUSY` as 1 while `rst_smp_n` is asserted, times
+`scan_en` against `tck` in the top's capture mode and the partition's
+shift mode, and takes sign-off power and IR over the window of a power
+virus that meets its definition. Both levels are a new layout by the full
+flow from the RTL, which holds release 1.4's 32-bit `HOLDOFF`. The
+partition's layout came out equal to release 1.4's. Its release run R36
+(`runs/r36-release.rst`), one `make signoff` of commit `c86ad72` on a
+build of the same flow whose stages were all current, gave SIGNOFF PASS
+at `raster_partition` and `rasterizer` (34 checks each), and passed flat
+IR, the final targets, the scan shift of the final netlists through every
+chain, the four-state simulation and memory BIST of the final netlists (108.9 us from the `MBIST` instruction to `DONE`). Its flat timing failed
+only the bound on the copies' port registers in capture mode, where
+`scan_en` now makes every scan flop a port register and the check still
+applied the 0.30 ns of `clk_smp`. With the bound of `tck` (1.5 ns, as at
+sign-off) in shift and capture, R37 ran the flat timing again on R36's
+build and passed.
+The figures of the table below are R36's, the flat timing's R37's. One `make signoff` of a single
+commit on a clean checkout with an empty `build/` is still to be run
+(`signoff/pending`).
 
-Release 1.3 comes from run R27, one `make signoff` on a clean checkout of
-commit `bd42bc9` (`runs/r25-release.rst`), and stays buildable from its
-commit: `git checkout aaaf331` and `make signoff` there rebuild it as R27
-did.
+Release 1.4 was a functional ECO on release 1.3's layout. Its scripts
+stay in `flow/eco`, outside the build and CI, and run at commit `8a9eaec`,
+where `make signoff` rebuilds it (run R33 and its continuation R34,
+`runs/r33-release.rst`). Release 1.3 comes from run R27
+(`runs/r25-release.rst`) and is rebuilt by `make signoff` at commit
+`aaaf331`.
 
-`signoff/pending` lists the open items: a clean release run of release
-1.4 in one `make signoff`, and two items of the full flow's top ECO, whose first round reroutes about
-800 nets and ends below its hold margin once routed, and whose mode
-changes read the extraction again onto the edited netlist. The top's
-mutant 10 survives in sign-off's draw. It is shown equivalent wherever the
-partition reads the bank by a proof in `tests/formal` (`make
-mutant-proof`).
+`signoff/pending` lists the open items: the clean release run of release
+1.5, and two items of the full flow's top ECO, whose first round ends
+below its hold margin once routed, and whose mode changes read the
+extraction again onto the edited netlist. The top's mutant 10 survives in
+sign-off's draw. It is shown equivalent wherever the partition reads the
+bank by a proof in `tests/formal` (`make mutant-proof`).
 
 The RTL is frozen as of run R5. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit, and coverage runs in
@@ -62,43 +61,43 @@ CI.
 
 | Target                                   | Specification             | Measured                         | Run |
 |------------------------------------------|---------------------------|----------------------------------|-----|
-| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R34 |
-| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R34 |
-| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R34 |
-| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R34 |
-| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R34 |
-| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R34 |
-| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R34 |
-| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R34 |
-| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 29 checks          | R34 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.368 ns                        | R34 |
-| Partition hold, every corner             | 0, every mode             | +0.046 ns                        | R34 |
-| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R34 |
-| Partition IR at virus power              | at most 0.4%              | 0.016% (0.20 mV)                 | R34 |
-| Partition power, virus                   | reported                  | 32.5 mW                          | R34 |
-| Partition utilization                    | 53% +- 1 in about 2:1     | 52.6% in 2200 x 1111.32 um       | R34 |
-| Partition port-register skew             | within 0.5 ns of the mean | 0.331 ns                         | R34 |
-| Partition port registers from their own mean | within 0.20 ns, both corners | 0.122 ns (slow), 0.054 ns (fast) | R34 |
-| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 31 checks (frozen and goals among them) | R34 |
-| Top setup, slow corner                   | WNS 0, every mode         | +0.146 ns                        | R34 |
-| Top hold, every corner                   | 0, every mode             | +0.081 ns                        | R34 |
-| Top slew and load                        | Liberty limits            | 0 pins over at every corner      | R34 |
-| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R34 |
-| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.339 ns (slow corner)           | R34 |
-| Top IR at virus power                    | at most 1.2%              | 0.111%                           | R34 |
-| Top power, virus                         | reported                  | 152.8 mW (132.2 mW in the macros) | R34 |
-| ECO: start cells moved                   | 0 (goal)                  | 0                                | R34 |
-| ECO: cells added, removed                | at most 800 and 260 (goals) | 656 and 214 (5 resized in place) | R34 |
-| ECO: nets rerouted                       | at most 2,200 (goal)      | 1,749                            | R34 |
-| ECO: top LEF against release 1.3's       | equal                     | equal but for the ANTENNA* areas of 31 pins (the patched ports and the clock ports) | R35 |
-| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R34 |
-| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.580% (VDD), 0.661% (VSS)       | R34 |
-| Flat timing across both levels           | met in every mode         | setup +0.146 ns, hold +0.046 ns; copies' port registers within 0.161 ns of their mean (0.30) | R34 |
-| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus)     | R34 |
-| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains; chain 7 1,414 shifts), final netlists | R34 |
-| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,463 (22,085 unique; 44,951 with the partition four times, sign-off's `all_levels_cells`) | R34 |
-| Synthesized cells, partition and top     |                           | 8,263 and 15,456                 | R34 |
-| Placed cells, flat (top and four partitions) | about 70,000              | 62,881: 20,257 at the top and 10,656 a partition (R27: 62,439, of them 2,060 tie cells) | R34 |
+| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R36 |
+| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R36 |
+| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R36 |
+| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R36 |
+| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R36 |
+| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R36 |
+| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R36 |
+| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R36 |
+| Power virus: segments                    | one-stripe segment per partition and cycle | 1.000 a cycle in every partition, all one-stripe (window of 1,024 cycles) | R36 |
+| Power virus: capture                     | full rate, one 64-bit word a cycle | 1.000 words a cycle (2.000 capture-RAM writes) | R36 |
+| Power virus: counter carries             | increments flip carries   | 12.01 bits flipped an increment on average, 8 at least, 16 at most | R36 |
+| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 34 checks          | R36 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.368 ns                        | R36 |
+| Partition hold, every corner             | 0, every mode             | +0.046 ns                        | R36 |
+| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R36 |
+| Partition IR at virus power              | at most 0.4%              | 0.016% (0.20 mV)                 | R36 |
+| Partition power, virus                   | reported                  | 58.0 mW (43.0 mW in the banks)   | R36 |
+| Partition utilization                    | 53% +- 1 in about 2:1     | 52.6% in 2200 x 1111.32 um       | R36 |
+| Partition port-register skew, clk_smp    | within 0.5 ns of the mean | 0.331 ns                         | R36 |
+| Partition port registers from their own mean | within 0.20 ns, both corners | 0.122 ns (slow), 0.054 ns (fast) | R36 |
+| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 34 checks          | R36 |
+| Top setup, slow corner                   | WNS 0, every mode         | +0.109 ns                        | R36 |
+| Top hold, every corner                   | 0, every mode             | +0.033 ns                        | R36 |
+| Top slew and load                        | Liberty limits            | 0 pins over at every corner      | R36 |
+| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R36 |
+| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.477 ns (slow corner)           | R36 |
+| Top IR at virus power                    | at most 1.2%              | 0.141% (1.69 mV)                 | R36 |
+| Top power, virus                         | reported                  | 257.2 mW (235.6 mW in the partitions and capture RAMs) | R36 |
+| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R36 |
+| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.684% (VDD), 0.696% (VSS) | R36 |
+| Flat timing across both levels           | met in every mode         | setup +0.109 ns, hold +0.046 ns; copies' port registers within 0.175 ns of their mean in func and mbist (0.30), and 0.560 ns in capture, where scan_en makes every scan flop a port register (1.5, the tck uncertainty) | R37 |
+| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus) | R36 |
+| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains; 1,358 to 1,366 shifts), final netlists | R36 |
+| Memory BIST of the final netlists        | all 20 macros pass        | all 20 pass, 108.9 us from the MBIST instruction to DONE | R36 |
+| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,460 (22,082 unique; 44,948 with the partition four times, sign-off's `all_levels_cells`) | R36 |
+| Synthesized cells, partition and top     |                           | 8,263 and 15,451                 | R36 |
+| Placed cells, flat (top and four partitions) | about 70,000              | 62,497: 19,873 at the top and 10,656 a partition | R36 |
 
 A logic cell is a cell of the synthesized netlist other than a buffer or a
 tie. A placed cell is a standard cell of the final database other than
@@ -117,7 +116,7 @@ allowed depth (32 entries), and no logic is added to reach a size.
 | `tb/`             | self-checking top-level testbench, SRAM models with conflict and fault checks |
 | `model/`          | reference model of the function and the generator of the directed cases |
 | `tests/cases/`    | directed cases generated by the reference model |
-| `flow/`           | constraints by mode, synthesis settings and the Tcl stages of both levels, floorplan check, flat IR estimate |
+| `flow/`           | constraints by mode, synthesis settings and the Tcl stages of both levels, floorplan check, flat IR estimate; `flow/eco` holds release 1.4's functional ECO, which is not part of the build and runs at commit `8a9eaec` |
 | `signoff/`        | sign-off configuration and locked limits of each level, `signoff/pending` (open items of both levels and of the own checks) |
 | `doc/`            | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
 | `runs/`           | table of runs and a record of each run that decided something |
@@ -137,8 +136,10 @@ machine of 47 GB and no swap the kernel stopped them (run R16); R18, R20
 and R22 ran with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was
 stopped. A whole `make signoff` took 115 minutes on 15 cores (R22), and 153
 minutes in R27, whose first hour shared the machine with another run.
-Release 1.4's R33 took 66 minutes for the base rebuild, 69 for the ECO
-and 29 for the top's sign-off run:
+For release 1.5 the partition took 19 minutes from an empty `build/` to
+its views, and the top about 115 minutes from synthesis to GDS, 64 of them
+in routing. In R36 the partition's sign-off run took 31 minutes and the
+top's 42:
 
     make signoff NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record
 
