@@ -78,7 +78,7 @@ partition-cts: partition-place
 
 partition-route: partition-cts
 	$(STAGE) $(PARTITION_BUILD)/route.odb $(PARTITION_BUILD)/cts.odb $(PARTITION_FLOW)/route.tcl \
-	  $(PARTITION_FLOW)/session.tcl $(PARTITION_FLOW)/func.sdc -- \
+	  $(FLOW_DIR)/macro_diodes.tcl $(PARTITION_FLOW)/session.tcl $(PARTITION_FLOW)/func.sdc -- \
 	  bash -c '$(OPENROAD) $(PARTITION_FLOW)/route.tcl 2>&1 | tee $(PARTITION_BUILD)/route.log'
 
 # The stream-out reads the LEFs relative to the DEF's folder, so the

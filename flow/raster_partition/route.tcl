@@ -25,6 +25,18 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: non-default rules taken off $ndr_count nets"
 
 # --------------------------------------------------------------
+# Bank antennas
+# --------------------------------------------------------------
+# A diode beside each bank input and beside each gate that a bank
+# output drives (macro_diodes.tcl), since repair_antennas sees none of
+# the metal inside the banks.
+source [file join [file dirname [file dirname [info script]]] macro_diodes.tcl]
+add_macro_diodes bank_antenna
+global_connect
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------
 routing_layers

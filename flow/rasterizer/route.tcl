@@ -39,43 +39,16 @@ if {[info exists ::env(ROUTE_CHECK_ONLY)]} {
 }
 
 # --------------------------------------------------------------
-# Partition antennas
+# Macro antennas
 # --------------------------------------------------------------
-# The partition abstract states the gate and diffusion areas of its
-# pins, but the checker counts none of the metal inside the partition
-# that those gates already carry. A diode therefore goes beside each
-# partition input pin and beside each top gate that a partition output
-# drives. Without the input diodes, 18 nets of run R22 broke the rule
-# once the gate areas were stated.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-proc add_diode {net x y} {
-  global block diode_master diode_count
-  set diode [odb::dbInst_create $block $diode_master partition_antenna_$diode_count]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diode_count
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
-}
-puts "$diode_count partition antenna diodes"
+# The abstracts of the partition and of the capture RAMs state the
+# gate and diffusion areas of their pins, but the checker counts none
+# of the metal inside them that those gates already carry. A diode
+# therefore goes beside each input pin of a partition or capture RAM
+# and beside each top gate that one of them drives
+# (macro_diodes.tcl).
+source [file join [file dirname [file dirname [info script]]] macro_diodes.tcl]
+add_macro_diodes macro_antenna
 global_connect
 connect_supplies
 detailed_placement -max_displacement $displacement

@@ -54,7 +54,7 @@ top-cts: top-place
 # session of their own (reroute.tcl), from the database it writes
 top-route: top-cts
 	$(STAGE) $(TOP_BUILD)/route.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/reroute.tcl \
-	  $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
+	  $(FLOW_DIR)/macro_diodes.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(VIEW_FILES) -- \
 	  bash -o pipefail -c 'rm -f $(TOP_BUILD)/route_violations.odb; \
 	    $(OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log || \
 	    { test -f $(TOP_BUILD)/route_violations.odb && \
