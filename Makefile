@@ -35,7 +35,7 @@ ci-function: model-test
 	signoff run signoff/raster_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(SIGNOFF_OUT)/ci-partition
 
 ci-flow: partition-check partition-check-fails early-partition early-rasterizer xcheck xcheck-fails mutant-proof mutant-proof-fails \
-         scan-sim-partition scan-sim-fails bench-edge-fails
+         scan-sim-partition scan-sim-fails bench-edge-fails strict-antenna-fails
 
 # --------------------------------------------------------------
 # Reference model and cases
@@ -89,15 +89,21 @@ SIGNOFF_MAKE  = $(MAKE) --no-print-directory VIEWS_FROM=final
 
 .PHONY: signoff signoff-build signoff-partition signoff-top
 
-# The partition's sign-off runs beside the top's flow, which reads only
-# its views. Every later step runs even when one fails, and the target
-# fails at the end if any did.
+# The partition's sign-off and its strict antenna reading run beside the
+# top's flow, which reads only its views, and the top's strict antenna
+# reading beside the later steps, which run one after another. Every
+# step runs even when one fails, and the target fails at the end if any
+# did.
 signoff:
 	$(SIGNOFF_MAKE) partition-final partition-views
 	status=0; \
-	$(SIGNOFF_MAKE) -j2 -k signoff-partition signoff-build || status=1; \
-	$(SIGNOFF_MAKE) -k $(SIGNOFF_STEPS) || status=1; \
+	$(SIGNOFF_MAKE) -j3 -k signoff-partition signoff-build strict-antenna-partition || status=1; \
+	$(SIGNOFF_MAKE) -j2 -k strict-antenna-top signoff-steps || status=1; \
 	exit $$status
+
+.PHONY: signoff-steps
+signoff-steps:
+	$(SIGNOFF_MAKE) -j1 -k $(SIGNOFF_STEPS)
 
 signoff-build: partition-final partition-views top-final
 

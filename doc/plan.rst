@@ -677,6 +677,28 @@ ns at the slow corner, where up to 1.0 ns is asked, so hold buffers close
 the rest. They are added only where the skew is not enough, because buffers
 would add to the crowding at the macro edge (run R4).
 
+6.4 Antenna diodes at macro pins
+--------------------------------
+
+The views of both SRAM macros state the gate area behind each signal pin
+and the metal on the pin's own layer inside the macro, and the
+partition's abstract states the gate and metal areas behind its pins.
+The router's antenna check counts none of the metal inside a macro,
+though, and a macro's own wire from a pin to its gates takes up to 41%
+of the kit's ratio of 200 on an address pin (``A_ADDR[7]``, by the
+bank's view) and up to 89% on a BIST enable. On an input pin that
+metal meets no diffusion until the route reaches the net's driver,
+which may happen only on Metal4 or above; on an output pin the macro's
+driver joins the route only at the pin, so a gate that the macro drives
+sees the route's lower metal without it. Each route stage therefore
+places a ``sg13g2_antennanp`` beside every signal input of a hardened
+block, tied pins included, and beside every standard-cell gate that a
+hardened block drives, before global routing: the banks in the
+partition, and the partition copies and capture RAMs at the top
+(``flow/macro_diodes.tcl``). ``repair_antennas`` treats the other nets.
+The strict antenna reading of section 10.5 checks the result on the
+GDS of each level.
+
 7 Floorplan
 ===========
 
@@ -1330,7 +1352,19 @@ the 1.5 ns setup uncertainty of ``tck``, as at sign-off. The flat static IR anal
 whole die at 1.25 times the virus power. It merges each partition copy's
 cells and grid into the top database, gives every instance its virus
 power from the sign-off power runs of both levels, and feeds each rail at
-its five TopMetal2 taps. A floorplan check in CI holds the
+its five TopMetal2 taps.
+
+The kit's antenna deck counts a gate as protected once any diode or
+driver lies on its net, even where only a higher metal joins them, and
+sign-off does not see the metal inside a macro. The strict antenna
+reading runs a copy of the kit's deck, written into the build folder
+at each run, that counts a driver or diode only from the metal layer
+that joins it to the gate, on the final GDS of each level with the
+macros' layouts inside. Each gate's cumulative metal ratio is held to
+the kit's limit of 200 for rule Ant.b, and a ratio up to 220 may stand;
+the run lists every gate above 200 with the instance and the nearest
+input pin around it, and fails on a marker of any other antenna rule.
+A floorplan check in CI holds the
 placed design and the flow settings to the floorplan and scan targets of
 this document: utilization, keep-out, pin sides, macro orientation, strap
 alignment across ``C``, routing layers and scan chains.

@@ -9,7 +9,8 @@ STA          = sta -no_init -exit
 SRAM_LIB     = $(SRAM_DIR)/lib/RM_IHPSG13_2P
 
 .PHONY: flat-timing flat-timing-fails flat-ir flat-ir-fails final-targets final-targets-fails \
-        port-registers port-registers-fails
+        port-registers port-registers-fails strict-antenna strict-antenna-partition strict-antenna-top \
+        strict-antenna-fails
 
 # --------------------------------------------------------------
 # Flat timing
@@ -186,3 +187,58 @@ final-targets-fails:
 	grep -E '^FAIL  1 instances in the keep-out' $(CHECKS_BUILD)/faults/final_targets/final_targets.txt
 	grep -E '^FAIL  1 signal nets wired below TopMetal2' $(CHECKS_BUILD)/faults/final_targets/final_targets.txt
 	@echo "final targets fail on the moved partition and the keep-out intrusion, as they must"
+
+# --------------------------------------------------------------
+# Strict antenna reading
+# --------------------------------------------------------------
+# The kit's antenna deck counts a gate as protected once any diode or
+# driver lies on its net, even where only a higher metal joins them.
+# Its strict copy, written into the build folder at each run, counts a
+# driver or diode only from the metal layer that joins it, by three
+# edits; each must take, or the run stops. The kit's rule Ant.b gives
+# the limit; a ratio up to ANTENNA_STAND may stand. One level's run on
+# four threads takes over half an hour.
+ANTENNA_DECKS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RULES   = $(ANTENNA_DECKS)/sg13g2_tech_default.json
+ANTENNA_BUILD  ?= $(CHECKS_BUILD)/strict_antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_STAND  ?= 220
+ANTENNA_LIMIT   = $(shell python3 -c "import json; print(json.load(open('$(ANTENNA_RULES)'))['drc_rules']['Ant_b'])")
+
+# $(1) GDS, $(2) top cell, $(3) folder of the run, $(4) database or
+# empty; one shell command
+define antenna_run
+mkdir -p $(3) && \
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(3)/strict.drc && \
+grep -q "put('has_diode', 0)" $(3)/strict.drc && \
+grep -qF '{ "d" => diode, var =>' $(3)/strict.drc && \
+grep -qF "area(d) > 0.16 ? 0 : area(#{var}) / area" $(3)/strict.drc && \
+grep -qF "script_dir = '$(ANTENNA_DECKS)'" $(3)/strict.drc && \
+test -n "$(ANTENNA_LIMIT)" && test -f $(1) && \
+klayout -b -r $(3)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3)/$(2).lyrdb \
+  -rd threads=$(ANTENNA_THREADS) > $(3)/$(2).log 2>&1 && \
+$(if $(4),openroad -python -no_init -exit -threads 1,python3) $(CHECKS_FLOW)/strict_antenna.py \
+  --report $(3)/$(2).lyrdb --log $(3)/$(2).log --top $(2) --limit $(ANTENNA_LIMIT) --stand $(ANTENNA_STAND) \
+  $(if $(4),--database $(4)) --out $(3)/$(2).txt
+endef
+
+strict-antenna-partition:
+	$(call antenna_run,$(PARTITION_FINAL)/final.gds,raster_partition,$(ANTENNA_BUILD)/raster_partition,$(PARTITION_FINAL)/final.odb)
+
+strict-antenna-top:
+	$(call antenna_run,$(TOP_FINAL)/final.gds,rasterizer,$(ANTENNA_BUILD)/rasterizer,$(TOP_FINAL)/final.odb)
+
+strict-antenna:
+	$(MAKE) --no-print-directory -j2 -k strict-antenna-partition strict-antenna-top
+
+# Two gates on long Metal1 wires: the verdict must fail on the one at
+# about 300 and let the one at about 210 stand
+strict-antenna-fails:
+	mkdir -p $(CHECKS_BUILD)/faults/strict_antenna
+	python3 $(FLOW_DIR)/faults/antenna_gates.py $(CHECKS_BUILD)/faults/strict_antenna/antenna_gates.gds
+	! { $(call antenna_run,$(CHECKS_BUILD)/faults/strict_antenna/antenna_gates.gds,antenna_gates,$(CHECKS_BUILD)/faults/strict_antenna,); }
+	grep -E '^FAIL  ratio +299\.6 reached on Metal1' $(CHECKS_BUILD)/faults/strict_antenna/antenna_gates.txt
+	grep -E '^stand ratio +209\.6 reached on Metal1' $(CHECKS_BUILD)/faults/strict_antenna/antenna_gates.txt
+	grep -E '^STRICT ANTENNA FAIL \(1 of 2 markers' $(CHECKS_BUILD)/faults/strict_antenna/antenna_gates.txt
+	@echo "the strict antenna verdict fails on the long wire, as it must"

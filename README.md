@@ -155,13 +155,14 @@ from synthesis through placement with the floorplan check (and a turned-bank
 database that must fail it); the partition views and the top's synthesis;
 `signoff run --early` on both levels; the four-state simulation, the scan
 shift simulation of the placed partition and the mutant proofs, each with a
-bad input that must fail it. It takes about twelve minutes.
+bad input that must fail it; and the strict antenna verdict on a GDS of two
+gates with long wires, which must fail. It takes about twelve minutes.
 
 Other targets:
 
 | Target                 | Result |
 |------------------------|--------|
-| `make signoff`         | both levels from RTL to GDS (the partition first, since the top reads its routed views), both whole sign-off runs, flat timing, flat IR, final targets, scan shift of the final netlists, the four-state simulation, memory BIST of the final netlists and the hand-off views; it runs every step and fails at the end if one failed |
+| `make signoff`         | both levels from RTL to GDS (the partition first, since the top reads its routed views), both whole sign-off runs, flat timing, flat IR, final targets, scan shift of the final netlists, the four-state simulation, memory BIST of the final netlists, the strict antenna reading of both GDS and the hand-off views; it runs every step and fails at the end if one failed |
 | `make handoff`         | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of both levels in `build/handoff`, checked against the sign-off runs, with the flat IR maps |
 | `make virus-activity`  | VCD of the virus window from the RTL bench and its summary (`tests/handoff/virus_summary.txt`) |
 | `make bist-final`      | memory BIST of all 20 macros through the TAP on the final netlists (`bist-final-fault` with two planted faults) |
@@ -171,6 +172,7 @@ Other targets:
 | `make place`           | both levels placed, flat IR estimate, early sign-off of both placed databases |
 | `make flat-timing`     | flat timing across both levels in sta, every mode at both corners, from the whole sign-off runs |
 | `make flat-ir`         | flat static IR of the die at 1.25 times virus power, on a database merged from both levels |
+| `make strict-antenna`  | the strict antenna reading of both final GDS (plan, section 10.5): a copy of the kit's antenna deck, written into `build/checks/strict_antenna`, that counts a driver or diode only from the metal that joins it, with the verdict of `flow/checks/strict_antenna.py` (`strict-antenna-partition` and `strict-antenna-top` for one level; `strict-antenna-fails` reads two gates on long Metal1 wires, which must fail) |
 | `make final-targets`   | utilization, channels, keep-out and taps of the final databases, and the partition's port registers within 0.20 ns of their mean at both corners (`make port-registers`; `port-registers-fails` clocks one of them 0.6 ns late, which must fail) |
 | `make bench`           | the testbench on the RTL (`bench-edge-fails` runs the resets run with its first-edge checks one edge early and one edge late, which must fail) |
 | `make mutants`         | mutant runs of the testbench |
