@@ -53,7 +53,12 @@ proc add_macro_diodes {prefix} {
     set diode [odb::dbInst_create $block $master ${prefix}_$count]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # Nets kept from repair, such as the capture RAMs' data, take the
+    # diode too, and are kept again
+    set kept [$net isDoNotTouch]
+    if {$kept} { $net setDoNotTouch 0 }
     [$diode findITerm A] connect $net
+    if {$kept} { $net setDoNotTouch 1 }
     incr count
   }
   puts "macro_diodes: $count diodes, $inputs at block inputs and $loads at gates that blocks drive"
