@@ -220,7 +220,7 @@ klayout -b -r $(3)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3)/$(
   -rd threads=$(ANTENNA_THREADS) > $(3)/$(2).log 2>&1 && \
 $(if $(4),openroad -python -no_init -exit -threads 1,python3) $(CHECKS_FLOW)/strict_antenna.py \
   --report $(3)/$(2).lyrdb --log $(3)/$(2).log --top $(2) --limit $(ANTENNA_LIMIT) --stand $(ANTENNA_STAND) \
-  $(if $(4),--database $(4)) --out $(3)/$(2).txt
+  $(if $(4),--database $(4) --gds $(1)) --out $(3)/$(2).txt
 endef
 
 strict-antenna-partition:

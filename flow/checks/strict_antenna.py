@@ -10,11 +10,9 @@
 # is at most the limit passes; one above the limit but at most the
 # standing ratio stands and is listed as such; one above that fails.
 # A marker of any other rule (poly, contact, via, diode size, diode
-# well) fails. With a database (run under openroad -python), each gate
-# is named by the instance around it and that instance's nearest input
-# pin, with the pin's net. The pin is the nearest by distance, not
-# traced through the metal: inside a macro it may be a neighbour of the
-# pin whose gate it is.
+# well) fails. With a database (run under openroad -python) and the
+# GDS, each gate is named by the instance around it and the input pin
+# that its metal reaches (gate_pins.py), with the pin's net.
 #
 # The verdict fails when the log does not show the deck's last rule,
 # when the report is missing or unreadable, or when a value in it does
@@ -32,6 +30,7 @@ parser.add_argument("--top", required=True, help="top cell of the GDS")
 parser.add_argument("--limit", type=float, required=True, help="ratio of rule Ant.b")
 parser.add_argument("--stand", type=float, required=True, help="largest ratio that may stand")
 parser.add_argument("--database", help="final .odb of the level, to name the gates")
+parser.add_argument("--gds", help="the GDS that was read, to trace the gates to their pins")
 parser.add_argument("--out", required=True, help="verdict file")
 arguments = parser.parse_args()
 
@@ -138,15 +137,22 @@ for gate in gates.values():
 rows.sort(key=lambda row: -row["worst"])
 
 
-# Names from the database: the instance around the gate and its
-# nearest input pin
+# Names from the database: the instance around the gate, and the input
+# pin that gate_pins.py traces it to through the metal, with the pin's
+# net. Where no pin is traced, the nearest input pin by distance is
+# named as such.
 def name_gates(rows):
+    import json
+    import os
+    import subprocess
+
     import odb
 
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.database)
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
+    requests = []
     for row in rows:
         row["name"] = "(no instance)"
         if row["cell"] != arguments.top:
@@ -161,26 +167,64 @@ def name_gates(rows):
             master = inst.getMaster()
             if master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
                 continue
+            transform = inst.getTransform()
+            pins = []
             nearest = None
             for iterm in inst.getITerms():
                 if not iterm.isInputSignal() or iterm.getNet() is None:
                     continue
-                found, pin_x, pin_y = iterm.getAvgXY()
-                if not found:
-                    continue
-                distance = abs(pin_x - x) + abs(pin_y - y)
-                if nearest is None or distance < nearest[0]:
-                    nearest = (distance, iterm)
-            if nearest is None:
-                row["name"] = f"{inst.getName()} ({master.getName()}, no input pin)"
-            else:
-                iterm = nearest[1]
-                row["name"] = (f"in {inst.getName()} ({master.getName()}), nearest input pin "
-                               f"{iterm.getMTerm().getName()} on net {iterm.getNet().getName()}")
+                for mpin in iterm.getMTerm().getMPins():
+                    for shape in mpin.getGeometry():
+                        if shape.getTechLayer() is None:
+                            continue
+                        point = odb.Point((shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2)
+                        transform.apply(point)
+                        pins.append({"name": iterm.getMTerm().getName(), "layer": shape.getTechLayer().getName(),
+                                     "point": [point.x() / dbu, point.y() / dbu], "net": iterm.getNet().getName()})
+                        distance = abs(point.x() - x) + abs(point.y() - y)
+                        if nearest is None or distance < nearest[0]:
+                            nearest = (distance, iterm)
+            row["inst"] = f"{inst.getName()} ({master.getName()})"
+            row["pins"] = pins
+            row["nearest"] = nearest[1] if nearest else None
+            requests.append(row)
             break
+    if not requests:
+        return
+    request_path = arguments.out + ".request.json"
+    answer_path = arguments.out + ".answer.json"
+    with open(request_path, "w") as request_file:
+        json.dump({"gds": arguments.gds, "top": arguments.top,
+                   "gates": [{"point": list(row["centre"]), "pins": row["pins"]} for row in requests]},
+                  request_file)
+    tracer = os.path.join(os.path.dirname(os.path.abspath(__file__)), "gate_pins.py")
+    result = subprocess.run(["python3", tracer, request_path, answer_path])
+    if result.returncode != 0:
+        fail(f"gate_pins.py stopped with {result.returncode}")
+    with open(answer_path) as answer_file:
+        answers = json.load(answer_file)
+    if len(answers) != len(requests):
+        fail("gate_pins.py answered for a different number of gates")
+    for row, traced in zip(requests, answers):
+        if len(traced) == 1:
+            net = next(pin["net"] for pin in row["pins"] if pin["name"] == traced[0])
+            row["name"] = f"in {row['inst']}, pin {traced[0]} (traced) on net {net}"
+        elif traced:
+            # One net joins several pins: the nearest of them is named
+            x, y = row["centre"]
+            pin = min((pin for pin in row["pins"] if pin["name"] in traced),
+                      key=lambda pin: abs(pin["point"][0] - x) + abs(pin["point"][1] - y))
+            row["name"] = (f"in {row['inst']}, pin {pin['name']} (nearest of {len(traced)} pins on the traced "
+                           f"net) on net {pin['net']}")
+        elif row["nearest"] is not None:
+            iterm = row["nearest"]
+            row["name"] = (f"in {row['inst']}, no pin traced; nearest input pin "
+                           f"{iterm.getMTerm().getName()} on net {iterm.getNet().getName()}")
+        else:
+            row["name"] = f"in {row['inst']}, no input pin"
 
 
-if arguments.database and rows:
+if arguments.database and arguments.gds and rows:
     name_gates(rows)
 
 say(f"strict antenna run of {arguments.top}: Ant.b limit {arguments.limit:g}, "
