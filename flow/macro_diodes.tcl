@@ -15,8 +15,21 @@
 #
 # add_macro_diodes places them, before global routing, at the pins and
 # gates and prints the counts; the caller joins their supplies and
-# legalizes them. The result is the number of diodes.
-proc add_macro_diodes {prefix} {
+# legalizes them. The result is the number of diodes. With tied 0, an
+# input whose net a tie cell drives gets none: the tie cell's output is
+# itself a diffusion within 40 um of the pin (ties.tcl), and a diode at
+# each tied pin doubles the loads of a tie net shared by up to eight
+# pins, past the fanout limit of 8.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc add_macro_diodes {prefix {tied 1}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   if {$master eq "NULL"} {
@@ -24,6 +37,7 @@ proc add_macro_diodes {prefix} {
   }
   set inputs 0
   set loads  0
+  set skipped 0
   set count  0
   set placements {}
   foreach inst [$block getInsts] {
@@ -32,6 +46,10 @@ proc add_macro_diodes {prefix} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {[$iterm isInputSignal]} {
+        if {!$tied && [tie_driven $net]} {
+          incr skipped
+          continue
+        }
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
           error "macro_diodes: no location for [$inst getName]/[[$iterm getMTerm] getName]"
@@ -61,6 +79,7 @@ proc add_macro_diodes {prefix} {
     if {$kept} { $net setDoNotTouch 1 }
     incr count
   }
-  puts "macro_diodes: $count diodes, $inputs at block inputs and $loads at gates that blocks drive"
+  puts "macro_diodes: $count diodes, $inputs at block inputs and $loads at gates that blocks drive;\
+    $skipped tied inputs without"
   return $count
 }

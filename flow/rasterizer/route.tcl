@@ -46,9 +46,12 @@ if {[info exists ::env(ROUTE_CHECK_ONLY)]} {
 # of the metal inside them that those gates already carry. A diode
 # therefore goes beside each input pin of a partition or capture RAM
 # and beside each top gate that one of them drives
-# (macro_diodes.tcl).
+# (macro_diodes.tcl), but for tied inputs, whose tie cell stands within
+# 40 um: diodes there push the shared tie nets past the fanout limit,
+# and the repair's buffers on them leave the incremental global route
+# with unreached pins.
 source [file join [file dirname [file dirname [info script]]] macro_diodes.tcl]
-add_macro_diodes macro_antenna
+add_macro_diodes macro_antenna 0
 global_connect
 connect_supplies
 detailed_placement -max_displacement $displacement
