@@ -692,10 +692,14 @@ which may happen only on Metal4 or above; on an output pin the macro's
 driver joins the route only at the pin, so a gate that the macro drives
 sees the route's lower metal without it. Each route stage therefore
 places a ``sg13g2_antennanp`` beside every signal input of a hardened
-block, tied pins included, and beside every standard-cell gate that a
-hardened block drives, before global routing: the banks in the
-partition, and the partition copies and capture RAMs at the top
-(``flow/macro_diodes.tcl``). ``repair_antennas`` treats the other nets.
+block and beside every standard-cell gate that a hardened block drives,
+before global routing: the banks in the partition, and the partition
+copies and capture RAMs at the top (``flow/macro_diodes.tcl``). The
+partition gives the tied bank pins diodes as well. At the top a tied
+pin's tie cell, within 40 um of it (section 7.5), is its diffusion, since
+with diodes at the tied capture RAM pins too the incremental global
+route of the top's repair rounds leaves pins unreached.
+``repair_antennas`` treats the other nets.
 The strict antenna reading of section 10.5 checks the result on the
 GDS of each level.
 

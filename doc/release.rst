@@ -257,3 +257,67 @@ build. Its scripts stay in ``flow/eco`` and run at commit ``8a9eaec``.
 
 What changes for chip integration is in the integration notes,
 section 11.
+
+8 Release 1.6
+=============
+
+8.1 Runs
+--------
+
+Release 1.6 is a new layout of both levels with antenna diodes at the
+pins of the hardened blocks, and comes from run R39
+(``runs/r38-antenna.rst``): one ``make signoff NUM_CORES=11 SIGNOFF_J=4
+SIGNOFF_RECORD=--record`` of commit ``16f5f68``, in a checkout whose
+``build/`` held the stages that ``make signoff`` of ``7488a32`` had
+built from an empty ``build/`` up to the top's tree. There the top's
+route stage stopped (section 8.3). ``16f5f68`` changes the top's route
+stage and the shared diode script; the partition's route stage ran again
+and gave a byte-equal database, so every later partition stage and the
+top's stages up to the tree were current, and R39 built the top from its
+route stage on. One ``make signoff`` of a single commit on a clean
+checkout with an empty ``build/`` is still to be run
+(``signoff/pending``).
+
+8.2 Verdicts
+------------
+
+.. table:: Verdicts of release 1.6 (run R39)
+
+   ======================= ===================================================
+   Level or check          Verdict
+   ======================= ===================================================
+   ``raster_partition``    @@
+   ``rasterizer``          @@
+   strict antenna          @@
+   flat timing             @@
+   flat IR                 @@
+   final targets           @@
+   scan shift, final       @@
+   four-state simulation   @@
+   memory BIST, final      @@
+   hand-off views          @@
+   ======================= ===================================================
+
+8.3 Changes
+-----------
+
+* Each route stage places a ``sg13g2_antennanp`` beside every signal
+  input of a hardened block and beside every standard-cell gate that a
+  hardened block drives, before global routing (plan, section 6.4). The
+  partition gives its four banks 1,392 diodes: 1,264 at bank inputs, tied
+  pins included, and 128 at gates that the banks drive. The top gives the
+  partition copies and the capture RAMs 816: 584 at their inputs and 232
+  at gates that they drive; its 792 tied inputs keep their tie cell,
+  within 40 um, as their diffusion. With diodes at the tied pins too, the
+  top's route stage stopped in its repair after global routing.
+* The partition's tie nets carry a diode at each tied bank pin, up to 16
+  loads on one tie cell.
+* The strict antenna reading (plan, section 10.5) runs on the final GDS
+  of both levels in ``make signoff``. On release 1.5's partition, rebuilt
+  from an empty ``build/`` (run R38), it fails with six gates of three
+  bank address pins above 220: ``A_ADDR[6]`` of bank 1 (265.8, Metal4),
+  ``B_ADDR[4]`` of bank 2 (235.6, Metal4) and ``B_ADDR[8]`` of bank 0
+  (224.6, Metal3), and six more between 200 and 220.
+
+What changes for chip integration is in the integration notes,
+section 12.

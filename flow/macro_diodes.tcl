@@ -17,9 +17,7 @@
 # gates and prints the counts; the caller joins their supplies and
 # legalizes them. The result is the number of diodes. With tied 0, an
 # input whose net a tie cell drives gets none: the tie cell's output is
-# itself a diffusion within 40 um of the pin (ties.tcl), and a diode at
-# each tied pin doubles the loads of a tie net shared by up to eight
-# pins, past the fanout limit of 8.
+# itself a diffusion on the net, within 40 um of the pin (ties.tcl).
 proc tie_driven {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {

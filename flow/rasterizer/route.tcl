@@ -47,9 +47,9 @@ if {[info exists ::env(ROUTE_CHECK_ONLY)]} {
 # therefore goes beside each input pin of a partition or capture RAM
 # and beside each top gate that one of them drives
 # (macro_diodes.tcl), but for tied inputs, whose tie cell stands within
-# 40 um: diodes there push the shared tie nets past the fanout limit,
-# and the repair's buffers on them leave the incremental global route
-# with unreached pins.
+# 40 um. With diodes at the tied capture RAM pins as well, the
+# incremental global route of the repair rounds leaves pins unreached
+# (GRT-0304) and the next repair stops (RSZ-0074).
 source [file join [file dirname [file dirname [info script]]] macro_diodes.tcl]
 add_macro_diodes macro_antenna 0
 global_connect
