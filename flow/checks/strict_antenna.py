@@ -156,7 +156,8 @@ def name_gates(rows):
     for row in rows:
         row["name"] = "(no instance)"
         if row["cell"] != arguments.top:
-            row["name"] = f"(inside cell {row['cell']}, {row['multiplicity']} placements)"
+            row["name"] = (f"(inside cell {row['cell']}, in its coordinates, report multiplicity "
+                           f"{row['multiplicity']})")
             continue
         x = round(row["centre"][0] * dbu)
         y = round(row["centre"][1] * dbu)
