@@ -286,16 +286,23 @@ checkout with an empty ``build/`` is still to be run
    ======================= ===================================================
    Level or check          Verdict
    ======================= ===================================================
-   ``raster_partition``    @@
-   ``rasterizer``          @@
-   strict antenna          @@
-   flat timing             @@
-   flat IR                 @@
-   final targets           @@
-   scan shift, final       @@
-   four-state simulation   @@
-   memory BIST, final      @@
-   hand-off views          @@
+   ``raster_partition``    SIGNOFF PASS, 34 checks
+   ``rasterizer``          SIGNOFF PASS, 34 checks
+   strict antenna          PASS at both levels: one partition input at 200.4
+                           stands (up to 220 may), no gate above
+   flat timing             PASS: setup +0.086 ns and hold +0.035 ns in every
+                           mode, the copies' port registers at most 0.116 ns
+                           from their mean in ``func`` and ``mbist`` (limit
+                           0.30), 0.119 ns in ``shift`` and 0.609 ns in
+                           ``capture`` (limit 1.5)
+   flat IR                 PASS, 0.685% (VDD) and 0.697% (VSS) at 1.25 times
+                           virus power, limit 2%
+   final targets           PASS, the partition's port registers at most
+                           0.074 ns from their mean (limit 0.20)
+   scan shift, final       PASS, partition 2 of 2 chains, top 8 of 8
+   four-state simulation   PASS, 15 of 15
+   memory BIST, final      PASS, 108.9 us, all 20 macros
+   hand-off views          built and read back, SDC check 14 of 14 cases
    ======================= ===================================================
 
 8.3 Changes

@@ -386,9 +386,36 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - 0
      - 389,642
+   * - R38
+     - raster_partition
+     - release 1.5's partition rebuilt to GDS, strict antenna reading FAIL
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - R39
+     - raster_partition
+     - release run, diodes at the bank pins, SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 226,711
+   * - R39
+     - rasterizer
+     - release run, diodes at the macro pins, SIGNOFF PASS
+     - +0.086
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 394,380
 
-R36's figures come from the sign-off command's own extraction (record of
-R36).
+R39's and R36's figures come from the sign-off command's own extraction
+(records of R39 and R36); R38 ran no sign-off.
 R33's and R34's figures come from the sign-off command's own extraction
 (record of R33; R31 and R35 ran no sign-off). R32 was a release run
 stopped during the base (record of R31). R28's figures come from the sign-off command's own extraction, its top's
@@ -401,7 +428,7 @@ R17's and R19's from the flow's final stage on parasitics scaled as sign-off's (
 figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
-``runs/signoff.csv`` holds the main figures of both levels as R36's
+``runs/signoff.csv`` holds the main figures of both levels as R39's
 ``signoff run --record`` wrote them. R6 and R8 figures are
 from the clock-tree stage on estimated parasitics.
 
@@ -440,6 +467,9 @@ Records:
 * ``r36-release.rst``: the release run R36 of release 1.5, a new layout
   of both levels, with the scan and global-route faults of its build,
   the partition's ``scan_en`` budget and the power virus.
+* ``r38-antenna.rst``: the strict antenna reading of release 1.5's
+  partition (R38), the diodes at the macro pins, the two stopped attempts
+  at the top's route stage and the release run R39 of release 1.6.
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

@@ -11,35 +11,41 @@ level, `rasterizer`, holds the sample path, the four 256x32 capture RAMs, the
 segment crossbar, the readout merge, an AHB-Lite register file and an IEEE
 1149.1 TAP that runs memory BIST on all 20 macros.
 
-![Routed top, run R36](runs/images/r36_rasterizer_routed.png)
+![Routed top, run R39](runs/images/r39_rasterizer_routed.png)
 
-The picture shows the routed top of run R36 (5,400 x 2,262.64 um): the
+The picture shows the routed top of run R39 (5,400 x 2,262.64 um): the
 slot with the top's logic and the four capture RAMs in the north-west, the
 four partitions (drawn as their abstracts) around the channel C in the
 middle, and the keep-out of the process monitor in the south-east corner.
 
 ## Status
 
-Release 1.5 (`doc/release.rst`, section 7) is signed off at both levels.
-It reads `STATUS.BUSY` as 1 while `rst_smp_n` is asserted, times
-`scan_en` against `tck` in the top's capture mode and the partition's
-shift mode, and takes sign-off power and IR over the window of a power
-virus that meets its definition. Both levels are a new layout by the full
-flow from the RTL, which holds release 1.4's 32-bit `HOLDOFF`. The
-partition's layout came out equal to release 1.4's. Its release run R36
-(`runs/r36-release.rst`), one `make signoff` of commit `c86ad72` on a
-build of the same flow whose stages were all current, gave SIGNOFF PASS
-at `raster_partition` and `rasterizer` (34 checks each), and passed flat
-IR, the final targets, the scan shift of the final netlists through every
-chain, the four-state simulation and memory BIST of the final netlists (108.9 us from the `MBIST` instruction to `DONE`). Its flat timing failed
-only the bound on the copies' port registers in capture mode, where
-`scan_en` now makes every scan flop a port register and the check still
-applied the 0.30 ns of `clk_smp`. With the bound of `tck` (1.5 ns, as at
-sign-off) in shift and capture, R37 ran the flat timing again on R36's
-build and passed.
-The figures of the table below are R36's, the flat timing's R37's. One `make signoff` of a single
-commit on a clean checkout with an empty `build/` is still to be run
-(`signoff/pending`).
+Release 1.6 (`doc/release.rst`, section 8) is signed off at both levels. It is release 1.5's
+RTL laid out again with an antenna diode beside every signal input of a
+hardened block and beside every gate that one drives (plan, section
+6.4): 1,392 at the partition's banks and 816 at the top's partition
+copies and capture RAMs, whose tied inputs keep their tie cell as their
+diffusion. A strict reading of the kit's antenna deck, which counts a
+driver or diode only from the metal that joins it (plan, section 10.5),
+found three bank address nets of release 1.5's partition over the
+ratio of 200 (265.8, 235.6 and 224.6) and now runs in `make signoff`.
+Its release run R39 (`runs/r38-antenna.rst`) is one `make signoff` of
+commit `16f5f68` on a build whose partition stages and top stages up to
+the tree `make signoff` of `7488a32` had built from an empty `build/`.
+It gave SIGNOFF PASS at `raster_partition` and `rasterizer` (34 checks
+each), and passed the strict antenna reading of both GDS (one partition
+input at 200.4 stands, none above), flat timing, flat IR, the final
+targets, the scan shift of the final netlists through every chain, the
+four-state simulation, memory BIST of the final netlists (108.9 us from
+the `MBIST` instruction to `DONE`) and the hand-off views. The figures
+of the table below are R39's but for the virus rows, which come from
+the RTL bench of R36.
+One `make signoff` of a single commit on a clean checkout with an empty
+`build/` is still to be run (`signoff/pending`).
+
+Release 1.5 (section 7) was signed off at both levels in run R36
+(`runs/r36-release.rst`) and is rebuilt by `make signoff` at commit
+`10ffced`; the strict antenna reading fails its partition (run R38).
 
 Release 1.4 was a functional ECO on release 1.3's layout. Its scripts
 stay in `flow/eco`, outside the build and CI, and run at commit `8a9eaec`,
@@ -49,7 +55,7 @@ where `make signoff` rebuilds it (run R33 and its continuation R34,
 `aaaf331`.
 
 `signoff/pending` lists the open items: the clean release run of release
-1.5, and two items of the full flow's top ECO, whose first round ends
+1.6, and two items of the full flow's top ECO, whose first round ends
 below its hold margin once routed, and whose mode changes read the
 extraction again onto the edited netlist. The top's mutant 10 survives in
 sign-off's draw. It is shown equivalent wherever the partition reads the
@@ -61,43 +67,44 @@ CI.
 
 | Target                                   | Specification             | Measured                         | Run |
 |------------------------------------------|---------------------------|----------------------------------|-----|
-| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R36 |
-| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R36 |
-| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R36 |
-| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R36 |
-| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R36 |
-| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R36 |
-| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R36 |
-| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R36 |
+| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R39 |
+| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R39 |
+| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R39 |
+| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R39 |
+| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R39 |
+| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R39 |
+| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R39 |
+| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R39 |
 | Power virus: segments                    | one-stripe segment per partition and cycle | 1.000 a cycle in every partition, all one-stripe (window of 1,024 cycles) | R36 |
 | Power virus: capture                     | full rate, one 64-bit word a cycle | 1.000 words a cycle (2.000 capture-RAM writes) | R36 |
 | Power virus: counter carries             | increments flip carries   | 12.01 bits flipped an increment on average, 8 at least, 16 at most | R36 |
-| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 34 checks          | R36 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.368 ns                        | R36 |
-| Partition hold, every corner             | 0, every mode             | +0.046 ns                        | R36 |
-| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R36 |
-| Partition IR at virus power              | at most 0.4%              | 0.016% (0.20 mV)                 | R36 |
-| Partition power, virus                   | reported                  | 58.0 mW (43.0 mW in the banks)   | R36 |
-| Partition utilization                    | 53% +- 1 in about 2:1     | 52.6% in 2200 x 1111.32 um       | R36 |
-| Partition port-register skew, clk_smp    | within 0.5 ns of the mean | 0.331 ns                         | R36 |
-| Partition port registers from their own mean | within 0.20 ns, both corners | 0.122 ns (slow), 0.054 ns (fast) | R36 |
-| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 34 checks          | R36 |
-| Top setup, slow corner                   | WNS 0, every mode         | +0.109 ns                        | R36 |
-| Top hold, every corner                   | 0, every mode             | +0.033 ns                        | R36 |
-| Top slew and load                        | Liberty limits            | 0 pins over at every corner      | R36 |
-| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R36 |
-| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.477 ns (slow corner)           | R36 |
-| Top IR at virus power                    | at most 1.2%              | 0.141% (1.69 mV)                 | R36 |
-| Top power, virus                         | reported                  | 257.2 mW (235.6 mW in the partitions and capture RAMs) | R36 |
-| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R36 |
-| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.684% (VDD), 0.696% (VSS) | R36 |
-| Flat timing across both levels           | met in every mode         | setup +0.109 ns, hold +0.046 ns; copies' port registers within 0.175 ns of their mean in func and mbist (0.30), and 0.560 ns in capture, where scan_en makes every scan flop a port register (1.5, the tck uncertainty) | R37 |
-| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus) | R36 |
-| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains; 1,358 to 1,366 shifts), final netlists | R36 |
+| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 34 checks (28 passed, 6 not applicable) | R39 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.370 ns                        | R39 |
+| Partition hold, every corner             | 0, every mode             | +0.030 ns                        | R39 |
+| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R39 |
+| Partition IR at virus power              | at most 0.4%              | 0.016% (0.19 mV)                 | R39 |
+| Partition power, virus                   | reported                  | 58.1 mW (43.0 mW in the banks)   | R39 |
+| Partition utilization                    | 53% +- 1 in about 2:1     | 52.9% in 2200 x 1111.32 um       | R39 |
+| Partition port-register skew, clk_smp    | within 0.5 ns of the mean | 0.288 ns                         | R39 |
+| Partition port registers from their own mean | within 0.20 ns, both corners | 0.074 ns (slow), 0.058 ns (fast) | R39 |
+| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 34 checks (29 passed, 5 not applicable) | R39 |
+| Top setup, slow corner                   | WNS 0, every mode         | +0.086 ns                        | R39 |
+| Top hold, every corner                   | 0, every mode             | +0.066 ns                        | R39 |
+| Top slew and load                        | Liberty limits            | 0 pins over at every corner      | R39 |
+| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R39 |
+| Strict antenna reading, both GDS         | cumulative ratio at most 200 (Ant.b), up to 220 may stand | PASS at both levels: 2 gates of one partition net at 200.4 stand, inside every partition copy; none above | R39 |
+| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.383 ns (slow corner)           | R39 |
+| Top IR at virus power                    | at most 1.2%              | 0.142% (1.70 mV)                 | R39 |
+| Top power, virus                         | reported                  | 257.6 mW (235.8 mW in the partitions and capture RAMs) | R39 |
+| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R39 |
+| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.685% (VDD), 0.697% (VSS) | R39 |
+| Flat timing across both levels           | met in every mode         | setup +0.086 ns, hold +0.035 ns; copies' port registers within 0.116 ns of their mean in func and mbist (0.30), 0.119 ns in shift and 0.609 ns in capture (1.5, the tck uncertainty) | R39 |
+| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus) | R39 |
+| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains; 1,358 to 1,366 shifts), final netlists | R39 |
 | Memory BIST of the final netlists        | all 20 macros pass        | all 20 pass, 108.9 us from the MBIST instruction to DONE | R36 |
-| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,460 (22,082 unique; 44,948 with the partition four times, sign-off's `all_levels_cells`) | R36 |
-| Synthesized cells, partition and top     |                           | 8,263 and 15,451                 | R36 |
-| Placed cells, flat (top and four partitions) | about 70,000              | 62,497: 19,873 at the top and 10,656 a partition | R36 |
+| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,460 (22,082 unique; 44,948 with the partition four times, sign-off's `all_levels_cells`) | R39 |
+| Synthesized cells, partition and top     |                           | 8,263 and 15,451                 | R39 |
+| Placed cells, flat (top and four partitions) | about 70,000              | 68,714: 20,602 at the top and 12,028 a partition, antenna diodes included | R39 |
 
 A logic cell is a cell of the synthesized netlist other than a buffer or a
 tie. A placed cell is a standard cell of the final database other than
@@ -136,12 +143,13 @@ machine of 47 GB and no swap the kernel stopped them (run R16); R18, R20
 and R22 ran with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was
 stopped. A whole `make signoff` took 115 minutes on 15 cores (R22), and 153
 minutes in R27, whose first hour shared the machine with another run.
-For release 1.5 the partition took 19 minutes from an empty `build/` to
-its views, and the top about 115 minutes from synthesis to GDS, 64 of them
-in routing. In R36 the partition's sign-off run took 31 minutes and the
-top's 42:
+For release 1.6 the partition took 17 minutes from an empty `build/` to
+its views at 11 threads, and the top 9 minutes from the partition's
+views to its tree, 67 minutes in its route stage and 28 in its two ECO
+rounds and final stage (runs R39 and the attempt before it). The top's sign-off run took 40 minutes, and the
+strict antenna reading 4 minutes for the partition and 11 for the top:
 
-    make signoff NUM_CORES=12 SIGNOFF_J=4 SIGNOFF_RECORD=--record
+    make signoff NUM_CORES=11 SIGNOFF_J=4 SIGNOFF_RECORD=--record
 
 ## Use
 
