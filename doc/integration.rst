@@ -15,7 +15,7 @@ The rasterizer is delivered as a hardened top level, ``rasterizer``, of
 and the ports are given in "Carnedd-RAW rasterizer: interface". This
 document gives what the chip needs to place, supply, time and test the
 block. Figures name the run that gave them. The views come from the
-final databases of run R36, which signed off both levels (release 1.5).
+final databases of run R39, which signed off both levels (release 1.6).
 
 The views are built by ``make handoff`` into ``build/handoff``, from the
 final databases and the sign-off runs that read them. They are listed in
@@ -78,15 +78,15 @@ The block has three clocks: ``clk_smp`` at 100 MHz, ``hclk`` at 50 MHz and
 ``tck`` at 20 MHz. In scan shift and capture ``tck`` clocks every register
 through the clock muxes. Each clock's tree is built inside the block, and
 the port budgets above are referred to the mean arrival at the port
-registers, so the chip sees an ideal clock at the pin. In run R36 the mean
+registers, so the chip sees an ideal clock at the pin. In run R39 the mean
 ``clk_smp`` arrival at the top's port registers, as sign-off counts it, is
-4.77 ns at the slow corner, 2.93 ns at the typical and 1.89 ns at the fast
-one, and no port register lies more than 0.477 ns from it (limit 0.5 ns).
-Inside a partition the mean arrival of all registers is 2.79 ns at the
-slow corner, and its port registers lie within 0.122 ns of their own mean
-(0.054 ns at the fast corner). Flat, the port registers of the four copies
-lie within 0.175 ns of the mean of all copies at the slow corner and
-within 0.099 ns at the fast corner (limit 0.30 ns).
+4.96 ns at the slow corner, 3.04 ns at the typical and 1.96 ns at the fast
+one, and no port register lies more than 0.383 ns from it (limit 0.5 ns).
+Inside a partition the mean arrival of all registers is 2.84 ns at the
+slow corner, and its port registers lie within 0.074 ns of their own mean
+(0.058 ns at the fast corner). Flat, the port registers of the four copies
+lie within 0.116 ns of the mean of all copies at the slow corner and
+within 0.098 ns at the fast corner (limit 0.30 ns).
 
 4 Resets
 ========
@@ -106,9 +106,10 @@ in "Carnedd-RAW rasterizer: specification", section 5.3.
 
 Eight chains run from ``scan_in[k]`` through a partition chain and then a
 segment of the top's own flip-flops to ``scan_out[k]``. Chains 2k and
-2k + 1 pass through ``u_partitionk``. The top segments hold 396 flip-flops
-each, 389 in chain 7, and the partition chains 962 and 961, so a chain
-shifts 1,358 bits (1,350 for chain 7; runs R18, R20 and R22). Every
+2k + 1 pass through ``u_partitionk``. The top segments hold 404 flip-flops
+each, 397 in chain 7, and the partition chains 962 and 961, so an even
+chain shifts 1,366 bits and an odd one 1,365 (1,358 for chain 7; scan
+shift of the final netlists of run R39). Every
 flip-flop of the block is on a chain except the two falling-edge TAP
 output registers of ``tdo`` and ``tdo_enable``.
 
@@ -129,11 +130,12 @@ All 20 macros are tested through the TAP with the ``MBIST`` instruction
 register with ``ENABLE`` = 1, then with ``ENABLE`` = 1 and ``START`` = 1,
 and read the register until ``DONE`` = 1. Bits 7:4 give the capture RAMs
 and bits 23:8 the banks. A march takes 10,240 ``clk_smp`` cycles on the
-banks and 2,560 on the capture RAMs. On the final netlists of run R36, as
-on those of R11, R12, R22 and R27, the time from the ``MBIST`` instruction to
-``DONE`` read through the TAP was 108.9 us, and a stuck bit planted in one
-bank and one capture RAM set exactly those two flags (``make bist-final``,
-``make bist-final-fault``).
+banks and 2,560 on the capture RAMs. On the final netlists of run R39
+the time from the ``MBIST`` instruction to ``DONE`` read through the TAP
+was 108.9 us, and all 20 macros passed (``make bist-final``). A stuck bit
+planted in one bank and one capture RAM set exactly those two flags on
+the final netlists of runs R22, R24 and R27 (``make bist-final-fault``);
+that run was not made on R39's netlists.
 
 7 Power
 =======
@@ -148,11 +150,12 @@ The static IR-drop limit of 2% per rail at 1.25 times the power of the
 power virus is shared as 0.5% for a partition and 1.5% for the top
 (specification, section 8.4). The virus power is taken over the virus
 window alone, 1,024 cycles from 12,550 to 22,790 ns of the ``virus`` run.
-In run R36 a partition drops at most 0.016% and the top 0.141% on their
-own pins at virus power. Flat, from the five taps of each rail and at 1.25 times virus
-power (321.5 mW), the worst drop is 8.21 mV (0.684%, VDD) and 8.35 mV
-(0.696%, VSS), both in the top's own cells at the east end of ``C``. The virus power is 257.2 mW
-for the top with its macros and 58.0 mW for each partition. Maps of each
+In run R39 a partition drops at most 0.016% and the top 0.142% on their
+own pins at virus power. Flat, from the five taps of each rail and at
+1.25 times virus power (321.9 mW), the worst drop is 8.22 mV (0.685%,
+VDD) and 8.37 mV (0.697%, VSS), both in the top's own cells at the east
+end of ``C``. The virus power is 257.6 mW for the top with its macros
+and 58.1 mW for each partition. Maps of each
 rail are in ``runs/images``.
 
 8 Figures

@@ -203,12 +203,55 @@ router's own check (``check_antennas``) finds no fault on that net.
    top cells, area                         20,602 placed (816 of them macro
                                            diodes), 394,380 um2
    top port-register skew, ``clk_smp``     0.383 ns (slow corner)
+   top mean ``clk_smp`` arrival            4.96 ns (slow), 3.04 ns (typical),
+                                           1.96 ns (fast)
+   partition mean arrival, all registers   2.84 ns (slow corner)
    flat timing                             setup +0.086 ns, hold +0.035 ns; copies'
                                            port registers 0.116 ns (func, mbist),
                                            0.119 ns (shift), 0.609 ns (capture)
-   flat IR at 1.25 times virus power       0.685% (VDD), 0.697% (VSS)
+                                           at the slow corner, 0.098 ns (func,
+                                           mbist) at the fast corner
+   flat IR at 1.25 times virus power       0.685% (VDD), 0.697% (VSS), at
+                                           321.9 mW (8.22 mV and 8.37 mV)
    placed cells, flat                      68,714
    ======================================= ==========================================
+
+The mean arrivals are sign-off's port-skew items of R39, which take
+the mean over all registers of the clock, at the top's and the
+partition's ``func`` mode:
+
+.. code-block:: text
+
+   rasterizer        port_skew/func/slow_1p08V_125C/clk_smp  0.38274 ns (at most 0.5), u_readout_merge.u_output_slice.main_data[50]$_DFFE_PP_/CLK at 4.577, mean 4.96; 0 of 196 port registers over
+   rasterizer        port_skew/func/typ_1p20V_25C/clk_smp    0.15854 ns (at most 0.5), u_readout_merge.u_output_slice.main_data[50]$_DFFE_PP_/CLK at 2.878, mean 3.036; 0 of 196 port registers over
+   rasterizer        port_skew/func/fast_1p32V_m40C/clk_smp  0.10321 ns (at most 0.5), u_readout_merge.u_output_slice.spare_data[0]$_DFFE_PP_/CLK at 2.062, mean 1.958; 0 of 196 port registers over
+   raster_partition  port_skew/func/slow_1p08V_125C/clk_smp  0.28845 ns (at most 0.5), u_drain_slice.main_data[7]$_DFFE_PP_/CLK at 2.55, mean 2.839; 0 of 95 port registers over
+
+The flat IR check of R39 read the virus power as follows:
+
+.. code-block:: text
+
+   virus power 25.3 mW top, 232.3 mW in the partition copies (0.0 mW as abstracts), x 1.25
+   pass  VDD analysed at 322.0 mW, virus power x 1.25 is 321.9 mW
+   pass  VDD worst static drop 8.22 mV, 0.685 % of 1.20 V at ANTENNA_102 VDD at 5377.2000, 1141.5600 um (2.0 %)
+
+and the flat timing check of R39 the fast corner's spread in ``func``
+(``mbist`` reads the same):
+
+.. code-block:: text
+
+   pass  func     fast  u_partition2: 93 port registers, insertion 1.981 to 2.061 ns (mean 2.038), at most 0.098 ns from the mean of all copies (0.30)
+   port register spread 0.180 ns over 372 registers, clocks clk_smp
+
+The scan shift of R39's final netlists found these chain lengths
+(``make scan-sim-final-top``; the partition's chains hold 962 and 961
+bits):
+
+.. code-block:: text
+
+   chain 0 bits 404 follows u_partition0 0        PASS  chain 0: 1622 bits returned after 1366 shifts
+   chain 1 bits 404 follows u_partition0 1        PASS  chain 1: 1622 bits returned after 1365 shifts
+   chain 7 bits 397 follows u_partition3 1        PASS  chain 7: 1622 bits returned after 1358 shifts
 
 The pictures are ``runs/images/r39_partition_routed.png`` and
 ``runs/images/r39_rasterizer_routed.png``. ``runs/signoff.csv`` holds the

@@ -101,7 +101,7 @@ CI.
 | Flat timing across both levels           | met in every mode         | setup +0.086 ns, hold +0.035 ns; copies' port registers within 0.116 ns of their mean in func and mbist (0.30), 0.119 ns in shift and 0.609 ns in capture (1.5, the tck uncertainty) | R39 |
 | No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus) | R39 |
 | Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains; 1,358 to 1,366 shifts), final netlists | R39 |
-| Memory BIST of the final netlists        | all 20 macros pass        | all 20 pass, 108.9 us from the MBIST instruction to DONE | R36 |
+| Memory BIST of the final netlists        | all 20 macros pass        | all 20 pass, 108.9 us from the MBIST instruction to DONE | R39 |
 | Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,460 (22,082 unique; 44,948 with the partition four times, sign-off's `all_levels_cells`) | R39 |
 | Synthesized cells, partition and top     |                           | 8,263 and 15,451                 | R39 |
 | Placed cells, flat (top and four partitions) | about 70,000              | 68,714: 20,602 at the top and 12,028 a partition, antenna diodes included | R39 |
