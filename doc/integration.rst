@@ -290,7 +290,8 @@ changes for the chip is given in the following table.
    strict antenna          no gate of either GDS above a cumulative ratio of 200 but
                            one ``sg13g2_a21oi_1`` input inside the partition at 200.4,
                            which stands (section 9)
-   LEF, Liberty            written anew from the new layouts; pin shapes and sides
-                           come from the unchanged floorplans, and the hand-off LEF
-                           was not compared with release 1.5's
+   LEF, Liberty            written anew from the new layouts; each level's LEF
+                           equals release 1.5's in every line but its comments and
+                           the pins' ANTENNA* areas, which the diodes change (run
+                           record of R39, section 7)
    ======================= =============================================================

@@ -256,3 +256,30 @@ bits):
 The pictures are ``runs/images/r39_partition_routed.png`` and
 ``runs/images/r39_rasterizer_routed.png``. ``runs/signoff.csv`` holds the
 figures as R39's sign-off runs wrote them.
+
+7 Hand-off LEF of R39
+=====================
+
+After R39, each level's LEF was compared with release 1.5's, with the
+comment lines and the ANTENNA* lines left out:
+
+* Top: the digest of R39's hand-off ``rasterizer.lef`` by the command
+  of ``flow/eco/r27_top_lef.sha256`` equals that file's, which is
+  release 1.3's LEF; releases 1.4 and 1.5 were found equal to it in the
+  same lines (runs R35 and R36).
+* Partition: R38's final database, release 1.5's partition rebuilt, was
+  given ``write_abstract_lef -bloat_occupied_layers`` in one OpenROAD
+  session, as ``flow/raster_partition/views.tcl`` writes it before it
+  adds the antenna areas, and with the ANTENNA* lines left out of R39's
+  ``views-final/raster_partition.lef`` the two files are equal (``diff``
+  empty).
+
+.. code-block:: text
+
+   57e540f449b713bcb4a42da21440f7a86f94340382ab8273a661ba5ea762ea8d  rasterizer.lef of R39 (r27_top_lef.sha256: 57e540f4...ea8d)
+   47cfc7b4a50c6d7ca115f2b446aafb7f418224e659b497cccfd33eb654464dcd  raster_partition.lef of R38
+   47cfc7b4a50c6d7ca115f2b446aafb7f418224e659b497cccfd33eb654464dcd  raster_partition.lef of R39
+
+Pin shapes, layers, order, outline and obstructions are thus those of
+release 1.5 at both levels; only the pins' antenna areas were not
+compared, since the diodes change them.
