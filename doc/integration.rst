@@ -196,6 +196,13 @@ The other limitations are these:
 * At the top, tied inputs of the capture RAMs have no diode of their
   own; their tie cell, within 40 um, is their diffusion. The partition's
   tied bank pins have diodes.
+* Repair buffers split some diode nets after the diodes were placed. In
+  R39's final databases 29 of the top's 816 diodes and 12 of the
+  partition's 1,392 sit on a buffer's net away from the pin they were
+  placed for, and four untied inputs of the partition copies (three
+  ``clk_smp`` pins and one ``drain_ready``) and two BIST address inputs
+  of the banks have no diode on their net. The strict antenna reading
+  passes these nets.
 * The virus run loads its counters through the bank models of the
   testbench, because hits alone would take 32,767 rounds of 1,024 cycles
   to reach 0x7FFF. Column 255 takes one row a stripe at N = 1, so 96 of

@@ -700,6 +700,11 @@ pin's tie cell, within 40 um of it (section 7.5), is its diffusion, since
 with diodes at the tied capture RAM pins too the incremental global
 route of the top's repair rounds leaves pins unreached.
 ``repair_antennas`` treats the other nets.
+The repairs after global routing and the top's ECO rounds split some of
+these nets with buffers, and a diode then stays on a buffer's net away
+from its pin; nothing places it again. ``flow/reports/diode_nets.py``
+counts, in a database, the diodes by the net they sit on and the block
+inputs whose net holds none (run record of R39, section 8).
 The strict antenna reading of section 10.5 checks the result on the
 GDS of each level.
 

@@ -283,3 +283,61 @@ comment lines and the ANTENNA* lines left out:
 Pin shapes, layers, order, outline and obstructions are thus those of
 release 1.5 at both levels; only the pins' antenna areas were not
 compared, since the diodes change them.
+
+8 Diodes after repair in R39
+============================
+
+The route stages place the macro-pin diodes before global routing, and
+the repairs after it and the top's ECO rounds may then split a diode's
+net with buffers. ``flow/reports/diode_nets.py`` (a report, with no
+verdict) was run after R39 on both final databases, one OpenROAD
+session and one thread each:
+
+.. code-block:: text
+
+   openroad -python -no_init -exit -threads 1 flow/reports/diode_nets.py build/rasterizer/final/final.odb macro_antenna
+   openroad -python -no_init -exit -threads 1 flow/reports/diode_nets.py build/raster_partition/final/final.odb bank_antenna
+
+Excerpts of its output:
+
+.. code-block:: text
+
+   diode nets of build/rasterizer/final/final.odb, prefix macro_antenna: 816 diodes
+     on a block input's net           562
+     on a block output's net          225
+     on a net without a block pin     29
+   block input pins without a macro_antenna diode on their net: 4 untied, 792 tied
+     without: u_partition0/clk_smp on eco1_partition_clock_net_4_6094
+     without: u_partition0/drain_ready on eco2_hold_func_net6292
+     without: u_partition1/clk_smp on eco1_partition_clock_net_3_6093
+     without: u_partition2/clk_smp on eco1_partition_clock_net_1_6091
+     apart: macro_antenna_157 on net4147, driven by sg13g2_buf_2, 2 loads
+     apart: macro_antenna_162 on net4148, driven by sg13g2_buf_2, 2 loads
+     apart: macro_antenna_174 on net4149, driven by sg13g2_buf_2, 2 loads
+     apart: macro_antenna_181 on net4145, driven by sg13g2_buf_2, 3 loads
+   ...
+   diode nets of build/raster_partition/final/final.odb, prefix bank_antenna: 1392 diodes
+     on a block input's net           1252
+     on a block output's net          128
+     on a net without a block pin     12
+   block input pins without a bank_antenna diode on their net: 2 untied, 0 tied
+     without: u_bank2.u_sram.u_macro/A_BIST_ADDR[9] on net2229
+     without: u_bank3.u_sram.u_macro/B_BIST_ADDR[6] on net5923
+     apart: bank_antenna_603 on net2192, driven by sg13g2_buf_2, 3 loads
+     apart: bank_antenna_20 on net2185, driven by sg13g2_buf_1, 2 loads
+     apart: bank_antenna_585 on net2192, driven by sg13g2_buf_2, 3 loads
+     apart: bank_antenna_663 on net2245, driven by sg13g2_buf_4, 2 loads
+   ...
+
+At the top 29 diodes sit on a buffer's net with no block pin: 22 fewer
+lie on a block input's net than were placed at block inputs (584), and
+7 fewer on a block output's net than were placed at gates that the
+blocks drive (232). Four
+untied inputs of the partition copies have no diode on their net:
+three ``clk_smp`` pins, whose nets the first ECO round's clock buffers
+made, and one ``drain_ready``, behind a hold buffer of the second round.
+In the partition 12 diodes sit apart, and two BIST address inputs of the
+banks have none on their net. The 792 tied inputs at the top have no
+diode by design (plan, section 6.4). The strict antenna reading of R39
+passed both GDS (section 5), so these nets are within the limit as
+routed; nothing in the flow places a diode again after a split.
