@@ -77,14 +77,26 @@ CAPTURE_GDS   = $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 PARTITION_GDS = $(PARTITION_FINAL)/final.gds
 TOP_LEFS      = $(KIT_LEFS) $(CAPTURE_LEF) $(PARTITION_VIEWS)/raster_partition.lef
 
+# Violations that an ECO round's routing leaves are routed again in a
+# session of their own, as the routing stage's are, from the database
+# that eco.tcl writes when it stops on them (eco_reroute.tcl, which runs
+# reroute.tcl and then repairs antennas).
+# $(call eco_reroute,NAME) runs it for round NAME (eco or eco2).
+ECO_REROUTE = $(TOP_FLOW)/eco_reroute.tcl $(TOP_FLOW)/reroute.tcl
+eco_reroute = { test -f $(TOP_BUILD)/$(1)_violations.odb && \
+  env REROUTE_INPUT=$(TOP_BUILD)/$(1)_violations.odb REROUTE_OUTPUT=$(TOP_BUILD)/$(1).odb \
+    REROUTE_DRC=$(TOP_BUILD)/reports/$(1)_drc.rpt ECO_ANTENNAS=$(TOP_BUILD)/reports/$(1)_antennas.txt \
+    $(OPENROAD) $(TOP_FLOW)/eco_reroute.tcl 2>&1 | tee -a $(TOP_BUILD)/$(1).log; }
+
 top-eco: top-route
 	$(STAGE) $(TOP_BUILD)/route.spef $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/session.tcl -- \
 	  env EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/route.spef \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
 	$(STAGE) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
-	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
+	  $(TOP_FLOW)/eco.tcl $(ECO_REROUTE) $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
 	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(VIEW_FILES) -- \
-	  bash -o pipefail -c '$(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
+	  bash -o pipefail -c 'rm -f $(TOP_BUILD)/eco_violations.odb; \
+	    $(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log || $(call eco_reroute,eco)'
 
 # A second round of the same ECO on the extracted first round: the
 # first round of run R18 rerouted 845 nets and its routed result lost
@@ -96,10 +108,11 @@ top-eco2: top-eco
 	  env EXTRACT_DB=$(TOP_BUILD)/eco.odb EXTRACT_SPEF=$(TOP_BUILD)/eco.spef \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl
 	$(STAGE) $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef \
-	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
+	  $(TOP_FLOW)/eco.tcl $(ECO_REROUTE) $(TOP_FLOW)/session.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
 	  $(TOP_FLOW)/capture.sdc $(TOP_FLOW)/mbist.sdc $(VIEW_FILES) -- \
-	  bash -o pipefail -c 'env ECO_INPUT=$(TOP_BUILD)/eco.odb ECO_SPEF=$(TOP_BUILD)/eco.spef ECO_OUTPUT=$(TOP_BUILD)/eco2.odb \
-	    $(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco2.log'
+	  bash -o pipefail -c 'rm -f $(TOP_BUILD)/eco2_violations.odb; \
+	    env ECO_INPUT=$(TOP_BUILD)/eco.odb ECO_SPEF=$(TOP_BUILD)/eco.spef ECO_OUTPUT=$(TOP_BUILD)/eco2.odb \
+	    $(OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco2.log || $(call eco_reroute,eco2)'
 
 # A SPEF with one net renamed must stop the read and show in the log
 # check, and the extracted one must pass both
