@@ -15,7 +15,7 @@ The rasterizer is delivered as a hardened top level, ``rasterizer``, of
 and the ports are given in "Carnedd-RAW rasterizer: interface". This
 document gives what the chip needs to place, supply, time and test the
 block. Figures name the run that gave them. The views come from the
-final databases of run R39, which signed off both levels (release 1.6).
+final databases of run R40, which signed off both levels (release 1.7).
 
 The views are built by ``make handoff`` into ``build/handoff``, from the
 final databases and the sign-off runs that read them. They are listed in
@@ -78,15 +78,15 @@ The block has three clocks: ``clk_smp`` at 100 MHz, ``hclk`` at 50 MHz and
 ``tck`` at 20 MHz. In scan shift and capture ``tck`` clocks every register
 through the clock muxes. Each clock's tree is built inside the block, and
 the port budgets above are referred to the mean arrival at the port
-registers, so the chip sees an ideal clock at the pin. In run R39 the mean
+registers, so the chip sees an ideal clock at the pin. In run R40 the mean
 ``clk_smp`` arrival at the top's port registers, as sign-off counts it, is
-4.96 ns at the slow corner, 3.04 ns at the typical and 1.96 ns at the fast
-one, and no port register lies more than 0.383 ns from it (limit 0.5 ns).
+4.91 ns at the slow corner, 3.02 ns at the typical and 1.95 ns at the fast
+one, and no port register lies more than 0.394 ns from it (limit 0.5 ns).
 Inside a partition the mean arrival of all registers is 2.84 ns at the
 slow corner, and its port registers lie within 0.074 ns of their own mean
 (0.058 ns at the fast corner). Flat, the port registers of the four copies
-lie within 0.116 ns of the mean of all copies at the slow corner and
-within 0.098 ns at the fast corner (limit 0.30 ns).
+lie within 0.102 ns of the mean of all copies at the slow corner and
+within 0.087 ns at the fast corner (limit 0.30 ns).
 
 4 Resets
 ========
@@ -109,7 +109,7 @@ segment of the top's own flip-flops to ``scan_out[k]``. Chains 2k and
 2k + 1 pass through ``u_partitionk``. The top segments hold 404 flip-flops
 each, 397 in chain 7, and the partition chains 962 and 961, so an even
 chain shifts 1,366 bits and an odd one 1,365 (1,358 for chain 7; scan
-shift of the final netlists of run R39). Every
+shift of the final netlists of run R40). Every
 flip-flop of the block is on a chain except the two falling-edge TAP
 output registers of ``tdo`` and ``tdo_enable``.
 
@@ -130,12 +130,12 @@ All 20 macros are tested through the TAP with the ``MBIST`` instruction
 register with ``ENABLE`` = 1, then with ``ENABLE`` = 1 and ``START`` = 1,
 and read the register until ``DONE`` = 1. Bits 7:4 give the capture RAMs
 and bits 23:8 the banks. A march takes 10,240 ``clk_smp`` cycles on the
-banks and 2,560 on the capture RAMs. On the final netlists of run R39
+banks and 2,560 on the capture RAMs. On the final netlists of run R40
 the time from the ``MBIST`` instruction to ``DONE`` read through the TAP
 was 108.9 us, and all 20 macros passed (``make bist-final``). A stuck bit
 planted in one bank and one capture RAM set exactly those two flags on
 the final netlists of runs R22, R24 and R27 (``make bist-final-fault``);
-that run was not made on R39's netlists.
+that run was not made on R39's or R40's netlists.
 
 7 Power
 =======
@@ -150,22 +150,22 @@ The static IR-drop limit of 2% per rail at 1.25 times the power of the
 power virus is shared as 0.5% for a partition and 1.5% for the top
 (specification, section 8.4). The virus power is taken over the virus
 window alone, 1,024 cycles from 12,550 to 22,790 ns of the ``virus`` run.
-In run R39 a partition drops at most 0.016% and the top 0.142% on their
+In run R40 a partition drops at most 0.016% and the top 0.141% on their
 own pins at virus power. Flat, from the five taps of each rail and at
-1.25 times virus power (321.9 mW), the worst drop is 8.22 mV (0.685%,
-VDD) and 8.37 mV (0.697%, VSS), both in the top's own cells at the east
-end of ``C``. The virus power is 257.6 mW for the top with its macros
+1.25 times virus power (321.9 mW), the worst drop is 8.21 mV (0.684%,
+VDD) and 8.36 mV (0.697%, VSS), both in the top's own cells at the east
+end of ``C``. The virus power is 257.5 mW for the top with its macros
 and 58.1 mW for each partition. Maps of each
 rail are in ``runs/images``.
 
 8 Figures
 =========
 
-The figures of the delivered databases are those of run R39
-(``runs/r38-antenna.rst``), and the README lists each target with its
-figure. Both levels give SIGNOFF PASS there. The top's setup is +0.086 ns
-and its hold +0.066 ns, flat setup and hold pass in every mode (+0.086
-and +0.035 ns), and the strict antenna reading passes at both levels.
+The figures of the delivered databases are those of run R40
+(``runs/r40-clean-run.rst``), and the README lists each target with its
+figure. Both levels give SIGNOFF PASS there. The top's setup is +0.226 ns
+and its hold +0.065 ns, flat setup and hold pass in every mode (+0.226
+and +0.034 ns), and the strict antenna reading passes at both levels.
 
 9 Known limitations
 ===================
@@ -192,17 +192,21 @@ The other limitations are these:
 * Under the strict antenna reading one ``sg13g2_a21oi_1`` input inside
   the partition (``_09522_/A2``, net ``net1962``) stands at a cumulative
   ratio of 200.4 on Metal4, against the kit's 200; a ratio up to 220 may
-  stand. It lies in every partition copy.
+  stand. It lies in every partition copy. At the top two more inputs
+  stand on Metal3: ``eco2_design_wire6296/A`` (``sg13g2_buf_2``), a buffer
+  of the second ECO round on ``partition_bist_fail[7]``, which a
+  partition drives, at 204.9, and ``_20405_/A`` (``sg13g2_inv_1``) at
+  200.3.
 * At the top, tied inputs of the capture RAMs have no diode of their
   own; their tie cell, within 40 um, is their diffusion. The partition's
   tied bank pins have diodes.
 * Repair buffers split some diode nets after the diodes were placed. In
-  R39's final databases 29 of the top's 816 diodes and 12 of the
+  R40's final databases 30 of the top's 816 diodes and 12 of the
   partition's 1,392 sit on a buffer's net away from the pin they were
-  placed for, and four untied inputs of the partition copies (three
-  ``clk_smp`` pins and one ``drain_ready``) and two BIST address inputs
-  of the banks have no diode on their net. The strict antenna reading
-  passes these nets.
+  placed for, and three untied inputs of the partition copies (their
+  ``clk_smp`` pins behind the first ECO round's clock buffers) and two
+  BIST address inputs of the banks have no diode on their net. The strict
+  antenna reading passes these nets.
 * The virus run loads its counters through the bank models of the
   testbench, because hits alone would take 32,767 rounds of 1,024 cycles
   to reach 0x7FFF. Column 255 takes one row a stripe at N = 1, so 96 of
@@ -301,4 +305,29 @@ changes for the chip is given in the following table.
                            equals release 1.5's in every line but its comments and
                            the pins' ANTENNA* areas, which the diodes change (run
                            record of R39, section 7)
+   ======================= =============================================================
+
+
+13 Release 1.7
+==============
+
+Release 1.7 is a new layout of the top from the same RTL and floorplans
+as release 1.6, around release 1.6's partition, and is signed off at
+both levels (release notes, section 9, run R40). What it changes for the
+chip is given in the following table.
+
+.. table:: Changes of release 1.7
+
+   ======================= =============================================================
+   Item                    Change
+   ======================= =============================================================
+   partition layout        release 1.6's: final DEF and netlist byte-equal, the GDS
+                           equal but for its date stamps
+   top layout              a new placement (three cells flipped), routing and ECO
+                           rounds; setup +0.226 ns and hold +0.065 ns at sign-off
+   strict antenna          at the top two more inputs stand, at 204.9 and 200.3
+                           (section 9)
+   LEF, Liberty            written anew from the final databases; the partition's
+                           LEF is byte-equal to release 1.6's, and the top's equals
+                           release 1.6's but for 546 ANTENNA* lines of its pins
    ======================= =============================================================

@@ -698,13 +698,15 @@ copies and capture RAMs at the top (``flow/macro_diodes.tcl``). The
 partition gives the tied bank pins diodes as well. At the top a tied
 pin's tie cell, within 40 um of it (section 7.5), is its diffusion, since
 with diodes at the tied capture RAM pins too the incremental global
-route of the top's repair rounds leaves pins unreached.
+route of the top's repair rounds left pins unreached and the next round
+stopped. Without them it warned of unreached pins on ten nets in run
+R40 as well, and went on.
 ``repair_antennas`` treats the other nets.
 The repairs after global routing and the top's ECO rounds split some of
 these nets with buffers, and a diode then stays on a buffer's net away
 from its pin; nothing places it again. ``flow/reports/diode_nets.py``
 counts, in a database, the diodes by the net they sit on and the block
-inputs whose net holds none (run record of R39, section 8).
+inputs whose net holds none (run records of R39, section 8, and R40, section 5).
 The strict antenna reading of section 10.5 checks the result on the
 GDS of each level.
 

@@ -328,3 +328,70 @@ checkout with an empty ``build/`` is still to be run
 
 What changes for chip integration is in the integration notes,
 section 12.
+
+9 Release 1.7
+=============
+
+9.1 Runs
+--------
+
+Release 1.7 comes from run R40 (``runs/r40-clean-run.rst``). R40 began
+as one ``make signoff NUM_CORES=11 SIGNOFF_J=4 SIGNOFF_RECORD=--record``
+of commit ``1728905`` on a clean checkout with an empty ``build/``. It
+built and signed off the partition and built the top through its
+routing stage; the top's first ECO round then stopped on eight Metal5
+shorts. The same ``make signoff`` of commit ``ad06a9b``, which adds the
+ECO rounds' second routing session (section 9.3) and changes no file
+that an earlier stage reads, then went on in that checkout and
+``build/`` from the first ECO round. One ``make signoff`` of a single
+commit on a clean checkout with an empty ``build/`` that ends in
+SIGNOFF PASS is still to be run (``signoff/pending``).
+
+9.2 Verdicts
+------------
+
+.. table:: Verdicts of release 1.7 (run R40)
+
+   ======================= ===================================================
+   Level or check          Verdict
+   ======================= ===================================================
+   ``raster_partition``    SIGNOFF PASS, 34 checks
+   ``rasterizer``          SIGNOFF PASS, 34 checks, setup +0.226 ns and hold
+                           +0.065 ns
+   strict antenna          PASS at both levels: one partition input at 200.4
+                           stands (up to 220 may), and at the top two more at
+                           204.9 and 200.3; no gate above
+   flat timing             PASS: setup +0.226 ns and hold +0.034 ns in every
+                           mode, the copies' port registers at most 0.102 ns
+                           from their mean in ``func`` and ``mbist`` (limit
+                           0.30), 0.106 ns in ``shift`` and 0.601 ns in
+                           ``capture`` (limit 1.5)
+   flat IR                 PASS, 0.684% (VDD) and 0.697% (VSS) at 1.25 times
+                           virus power, limit 2%
+   final targets           PASS, the partition's port registers at most
+                           0.074 ns from their mean (limit 0.20)
+   scan shift, final       PASS, partition 2 of 2 chains, top 8 of 8
+   four-state simulation   PASS, 15 of 15
+   memory BIST, final      PASS, 108.9 us, all 20 macros
+   hand-off views          built and read back, SDC check 14 of 14 cases
+   ======================= ===================================================
+
+9.3 Changes
+-----------
+
+* When an ECO round of the top stops on routing violations, a session
+  of its own (``flow/rasterizer/eco_reroute.tcl``) takes the wires off
+  the nets in them, routes those nets again (``reroute.tcl``, as the
+  routing stage does), repairs antennas and places the fill. In R40 the
+  first round kept eight Metal5 shorts among six nets after its antenna
+  repair; the second session cleared them in 11 minutes (14 in a trial on the same database).
+* The partition is release 1.6's layout: R40 rebuilt it from an empty
+  ``build/`` with a final DEF and netlist byte-equal to R39's, and a GDS
+  that differs only in its date stamps.
+* The top is a new layout. Its placement differs from R39's in the
+  orientation of three cells, with a synthesized netlist that differs
+  only in the source attributes naming the checkout's path, and its
+  routing and ECO rounds differ from there on.
+
+What changes for chip integration is in the integration notes,
+section 13.

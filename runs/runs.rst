@@ -413,9 +413,27 @@ A dash marks a figure that the stage reached does not give.
      - 0
      - 0
      - 394,380
+   * - R40
+     - raster_partition
+     - release run from an empty build, SIGNOFF PASS, layout equal to R39's
+     - +0.370
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 226,711
+   * - R40
+     - rasterizer
+     - release run, second routing session of the first ECO round, SIGNOFF PASS
+     - +0.226
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 394,558
 
-R39's and R36's figures come from the sign-off command's own extraction
-(records of R39 and R36); R38 ran no sign-off.
+R40's, R39's and R36's figures come from the sign-off command's own
+extraction (records of R40, R39 and R36); R38 ran no sign-off.
 R33's and R34's figures come from the sign-off command's own extraction
 (record of R33; R31 and R35 ran no sign-off). R32 was a release run
 stopped during the base (record of R31). R28's figures come from the sign-off command's own extraction, its top's
@@ -428,7 +446,7 @@ R17's and R19's from the flow's final stage on parasitics scaled as sign-off's (
 figure is the shift mode's, its func hold passed),
 R14's from its global route (the readout_ready budget 0.6 ns tighter),
 and R10's from the flow's final stage.
-``runs/signoff.csv`` holds the main figures of both levels as R39's
+``runs/signoff.csv`` holds the main figures of both levels as R40's
 ``signoff run --record`` wrote them. R6 and R8 figures are
 from the clock-tree stage on estimated parasitics.
 
@@ -470,6 +488,9 @@ Records:
 * ``r38-antenna.rst``: the strict antenna reading of release 1.5's
   partition (R38), the diodes at the macro pins, the two stopped attempts
   at the top's route stage and the release run R39 of release 1.6.
+* ``r40-clean-run.rst``: the release run R40 of release 1.7 from an empty
+  ``build/``, the top's placement that did not repeat R39's, and the
+  ECO round's shorts that a second routing session cleared.
 * ``r2-bench-mutants.rst``: the bench strengthened against the survivors of
   R1, with the mutant and coverage figures.
 * ``r3-own-simulations.rst``: the four-state simulation of the RTL and the

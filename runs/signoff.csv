@@ -26,16 +26,16 @@ rasterizer,bench_record_cycles_n4,256.031
 rasterizer,bench_record_cycles_n8,512
 rasterizer,bench_virus_from_ns,12550
 rasterizer,bench_virus_to_ns,22790
-rasterizer,cell_area_um2,394380
+rasterizer,cell_area_um2,394558
 rasterizer,core_area_um2,1.21838e+07
 rasterizer,die_area_um2,1.22183e+07
 rasterizer,excepted_endpoints,640
 rasterizer,exceptions,38
-rasterizer,hold_slack_ns,0.066127
+rasterizer,hold_slack_ns,0.064518
 rasterizer,max_delays_ns,10
 rasterizer,period_ns,10
-rasterizer,power_mw,257.551
-rasterizer,setup_slack_ns,0.086407
+rasterizer,power_mw,257.482
+rasterizer,setup_slack_ns,0.225599
 rasterizer,synth_cells,15451
 rasterizer,timed_endpoints,35273
-rasterizer,wire_length_um,1.64993e+06
+rasterizer,wire_length_um,1.6587e+06

@@ -11,37 +11,41 @@ level, `rasterizer`, holds the sample path, the four 256x32 capture RAMs, the
 segment crossbar, the readout merge, an AHB-Lite register file and an IEEE
 1149.1 TAP that runs memory BIST on all 20 macros.
 
-![Routed top, run R39](runs/images/r39_rasterizer_routed.png)
+![Routed top, run R40](runs/images/r40_rasterizer_routed.png)
 
-The picture shows the routed top of run R39 (5,400 x 2,262.64 um): the
+The picture shows the routed top of run R40 (5,400 x 2,262.64 um): the
 slot with the top's logic and the four capture RAMs in the north-west, the
 four partitions (drawn as their abstracts) around the channel C in the
 middle, and the keep-out of the process monitor in the south-east corner.
 
 ## Status
 
-Release 1.6 (`doc/release.rst`, section 8) is signed off at both levels. It is release 1.5's
-RTL laid out again with an antenna diode beside every signal input of a
-hardened block and beside every gate that one drives (plan, section
-6.4): 1,392 at the partition's banks and 816 at the top's partition
-copies and capture RAMs, whose tied inputs keep their tie cell as their
-diffusion. A strict reading of the kit's antenna deck, which counts a
-driver or diode only from the metal that joins it (plan, section 10.5),
-found three bank address nets of release 1.5's partition over the
-ratio of 200 (265.8, 235.6 and 224.6) and now runs in `make signoff`.
-Its release run R39 (`runs/r38-antenna.rst`) is one `make signoff` of
-commit `16f5f68` on a build whose partition stages and top stages up to
-the tree `make signoff` of `7488a32` had built from an empty `build/`.
-It gave SIGNOFF PASS at `raster_partition` and `rasterizer` (34 checks
-each), and passed the strict antenna reading of both GDS (one partition
-input at 200.4 stands, none above), flat timing, flat IR, the final
-targets, the scan shift of the final netlists through every chain, the
-four-state simulation, memory BIST of the final netlists (108.9 us from
-the `MBIST` instruction to `DONE`) and the hand-off views. The figures
-of the table below are R39's but for the virus rows, which come from
-the RTL bench of R36.
-One `make signoff` of a single commit on a clean checkout with an empty
-`build/` is still to be run (`signoff/pending`).
+Release 1.7 (`doc/release.rst`, section 9) is signed off at both levels. It is
+release 1.6's RTL and flow with one change: an ECO round of the top that
+stops on routing violations routes them again in a session of its own
+(`flow/rasterizer/eco_reroute.tcl`). Its release run R40
+(`runs/r40-clean-run.rst`) began as one `make signoff` of commit
+`1728905` on a clean checkout with an empty `build/`, which built and
+signed off the partition and built the top through its routing stage;
+the top's first ECO round then stopped on eight Metal5 shorts, and R40
+went on from that round in the same checkout and `build/` at commit
+`ad06a9b`, which adds the second session. It gave SIGNOFF PASS at
+`raster_partition` and `rasterizer` (34 checks each), and passed the
+strict antenna reading of both GDS (no gate above 204.9, none above the
+220 that may stand), flat timing, flat IR, the final targets, the scan
+shift of the final netlists through every chain, the four-state
+simulation, memory BIST of the final netlists and the hand-off views.
+The figures of the table below are R40's but for the virus rows, which
+come from the RTL bench of R36. The partition is release 1.6's layout
+again (final DEF and netlist byte-equal to R39's); the top is a new
+layout, since its placement did not repeat R39's (three cells flipped).
+
+Release 1.6 (section 8) is release 1.5's RTL laid out again with an
+antenna diode beside every signal input of a hardened block and beside
+every gate that one drives (plan, section 6.4), and a strict reading of
+the kit's antenna deck (plan, section 10.5) in `make signoff`. It was
+signed off in run R39 (`runs/r38-antenna.rst`) on a build that an
+earlier commit had begun.
 
 Release 1.5 (section 7) was signed off at both levels in run R36
 (`runs/r36-release.rst`) and is rebuilt by `make signoff` at commit
@@ -54,8 +58,8 @@ where `make signoff` rebuilds it (run R33 and its continuation R34,
 (`runs/r25-release.rst`) and is rebuilt by `make signoff` at commit
 `aaaf331`.
 
-`signoff/pending` lists the open items: the clean release run of release
-1.6, and two items of the full flow's top ECO, whose first round ends
+`signoff/pending` lists the open items: a release run of a single commit
+from an empty `build/`, and two items of the full flow's top ECO, whose first round ends
 below its hold margin once routed, and whose mode changes read the
 extraction again onto the edited netlist. The top's mutant 10 survives in
 sign-off's draw. It is shown equivalent wherever the partition reads the
@@ -67,44 +71,44 @@ CI.
 
 | Target                                   | Specification             | Measured                         | Run |
 |------------------------------------------|---------------------------|----------------------------------|-----|
-| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R39 |
-| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R39 |
-| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R39 |
-| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R39 |
-| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R39 |
-| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R39 |
-| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R39 |
-| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R39 |
+| Record time at N = 1 (back to back)      | at most 64.5 cycles       | 64.031 cycles                    | R40 |
+| Record time at N = 8                     | at most 512.5 cycles      | 512.0 cycles                     | R40 |
+| Record time at N = 2 and 4               | 64N                       | 128.06 and 256.03 cycles         | R40 |
+| Readout of the raster                    | at most 8,192 cycles      | 8,192 cycles                     | R40 |
+| Mutants caught, top (all, control)       | 85% and 70%               | 96.7% and 100%                   | R40 |
+| Mutants caught, partition (all, control) | 85% and 70%               | 96.7% and 100%                   | R40 |
+| Coverage, lines and branches             | 90% each                  | 100% and 100%                    | R40 |
+| Gate-level runs, both levels             | every run, 4 starts       | all passed (synthesized and final) | R40 |
 | Power virus: segments                    | one-stripe segment per partition and cycle | 1.000 a cycle in every partition, all one-stripe (window of 1,024 cycles) | R36 |
 | Power virus: capture                     | full rate, one 64-bit word a cycle | 1.000 words a cycle (2.000 capture-RAM writes) | R36 |
 | Power virus: counter carries             | increments flip carries   | 12.01 bits flipped an increment on average, 8 at least, 16 at most | R36 |
-| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 34 checks (28 passed, 6 not applicable) | R39 |
-| Partition setup, slow corner             | WNS 0, every mode         | +0.370 ns                        | R39 |
-| Partition hold, every corner             | 0, every mode             | +0.030 ns                        | R39 |
-| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R39 |
-| Partition IR at virus power              | at most 0.4%              | 0.016% (0.19 mV)                 | R39 |
-| Partition power, virus                   | reported                  | 58.1 mW (43.0 mW in the banks)   | R39 |
-| Partition utilization                    | 53% +- 1 in about 2:1     | 52.9% in 2200 x 1111.32 um       | R39 |
-| Partition port-register skew, clk_smp    | within 0.5 ns of the mean | 0.288 ns                         | R39 |
-| Partition port registers from their own mean | within 0.20 ns, both corners | 0.074 ns (slow), 0.058 ns (fast) | R39 |
-| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 34 checks (29 passed, 5 not applicable) | R39 |
-| Top setup, slow corner                   | WNS 0, every mode         | +0.086 ns                        | R39 |
-| Top hold, every corner                   | 0, every mode             | +0.066 ns                        | R39 |
-| Top slew and load                        | Liberty limits            | 0 pins over at every corner      | R39 |
-| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R39 |
-| Strict antenna reading, both GDS         | cumulative ratio at most 200 (Ant.b), up to 220 may stand | PASS at both levels: 2 gates of one partition net at 200.4 stand, inside every partition copy; none above | R39 |
-| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.383 ns (slow corner)           | R39 |
-| Top IR at virus power                    | at most 1.2%              | 0.142% (1.70 mV)                 | R39 |
-| Top power, virus                         | reported                  | 257.6 mW (235.8 mW in the partitions and capture RAMs) | R39 |
-| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R39 |
-| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.685% (VDD), 0.697% (VSS) | R39 |
-| Flat timing across both levels           | met in every mode         | setup +0.086 ns, hold +0.035 ns; copies' port registers within 0.116 ns of their mean in func and mbist (0.30), 0.119 ns in shift and 0.609 ns in capture (1.5, the tck uncertainty) | R39 |
-| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus) | R39 |
-| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains; 1,358 to 1,366 shifts), final netlists | R39 |
-| Memory BIST of the final netlists        | all 20 macros pass        | all 20 pass, 108.9 us from the MBIST instruction to DONE | R39 |
-| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,460 (22,082 unique; 44,948 with the partition four times, sign-off's `all_levels_cells`) | R39 |
-| Synthesized cells, partition and top     |                           | 8,263 and 15,451                 | R39 |
-| Placed cells, flat (top and four partitions) | about 70,000              | 68,714: 20,602 at the top and 12,028 a partition, antenna diodes included | R39 |
+| Partition sign-off                       | SIGNOFF PASS              | SIGNOFF PASS, 34 checks (28 passed, 6 not applicable) | R40 |
+| Partition setup, slow corner             | WNS 0, every mode         | +0.370 ns                        | R40 |
+| Partition hold, every corner             | 0, every mode             | +0.030 ns                        | R40 |
+| Partition DRC, LVS, antennas, routing    | clean                     | 0, passed, 0, 0                  | R40 |
+| Partition IR at virus power              | at most 0.4%              | 0.016% (0.19 mV)                 | R40 |
+| Partition power, virus                   | reported                  | 58.1 mW (43.0 mW in the banks)   | R40 |
+| Partition utilization                    | 53% +- 1 in about 2:1     | 52.9% in 2200 x 1111.32 um       | R40 |
+| Partition port-register skew, clk_smp    | within 0.5 ns of the mean | 0.288 ns                         | R40 |
+| Partition port registers from their own mean | within 0.20 ns, both corners | 0.074 ns (slow), 0.058 ns (fast) | R40 |
+| Top sign-off                             | SIGNOFF PASS              | SIGNOFF PASS, 34 checks (29 passed, 5 not applicable) | R40 |
+| Top setup, slow corner                   | WNS 0, every mode         | +0.226 ns                        | R40 |
+| Top hold, every corner                   | 0, every mode             | +0.065 ns                        | R40 |
+| Top slew and load                        | Liberty limits            | 0 pins over at every corner      | R40 |
+| Top DRC, LVS, antennas, routing          | clean                     | 0, passed, 0, 0                  | R40 |
+| Strict antenna reading, both GDS         | cumulative ratio at most 200 (Ant.b), up to 220 may stand | PASS at both levels: 2 gates of one partition net at 200.4 stand, inside every partition copy, and at the top 2 gates at 204.9 and 2 at 200.3; none above 220 | R40 |
+| Top port-register skew, clk_smp          | within 0.5 ns of the mean | 0.394 ns (slow corner)           | R40 |
+| Top IR at virus power                    | at most 1.2%              | 0.141% (1.69 mV)                 | R40 |
+| Top power, virus                         | reported                  | 257.5 mW (235.8 mW in the partitions and capture RAMs) | R40 |
+| Top die                                  | at most 12.6 mm2          | 12.22 mm2 (5400 x 2262.64 um)    | R40 |
+| Flat static IR at 1.25 x virus power     | at most 2% per rail       | 0.684% (VDD), 0.697% (VSS) | R40 |
+| Flat timing across both levels           | met in every mode         | setup +0.226 ns, hold +0.034 ns; copies' port registers within 0.102 ns of their mean in func and mbist (0.30), 0.106 ns in shift and 0.601 ns in capture (1.5, the tck uncertainty) | R40 |
+| No control output unknown after reset    | none                      | 15 passed, 0 failed (Icarus) | R40 |
+| Scan shift through every chain           | every chain               | partition 2 of 2, top 8 of 8 (with the partitions' chains; 1,358 to 1,366 shifts), final netlists | R40 |
+| Memory BIST of the final netlists        | all 20 macros pass        | all 20 pass, 108.9 us from the MBIST instruction to DONE | R40 |
+| Logic cells, partition and top (synthesis, buffers and ties aside) | 28,000 unique planned     | 7,622 and 14,460 (22,082 unique; 44,948 with the partition four times, sign-off's `all_levels_cells`) | R40 |
+| Synthesized cells, partition and top     |                           | 8,263 and 15,451                 | R40 |
+| Placed cells, flat (top and four partitions) | about 70,000              | 68,719: 20,607 at the top and 12,028 a partition, antenna diodes included | R40 |
 
 A logic cell is a cell of the synthesized netlist other than a buffer or a
 tie. A placed cell is a standard cell of the final database other than
@@ -143,11 +147,12 @@ machine of 47 GB and no swap the kernel stopped them (run R16); R18, R20
 and R22 ran with `SIGNOFF_J=4` and 64 GB of swap added, and no deck was
 stopped. A whole `make signoff` took 115 minutes on 15 cores (R22), and 153
 minutes in R27, whose first hour shared the machine with another run.
-For release 1.6 the partition took 17 minutes from an empty `build/` to
-its views at 11 threads, and the top 9 minutes from the partition's
-views to its tree, 67 minutes in its route stage and 28 in its two ECO
-rounds and final stage (runs R39 and the attempt before it). The top's sign-off run took 40 minutes, and the
-strict antenna reading 4 minutes for the partition and 11 for the top:
+In R40 at 11 threads the partition took 17 minutes from an empty
+`build/` to its views, and the top 15 minutes from there to its tree,
+58 minutes in its route stage and 58 in its two ECO rounds and final
+stage, of which 11 went to the second routing session of the first
+round. The top's sign-off run took about 36 minutes, and the strict
+antenna reading about 4 minutes for the partition and 11 for the top:
 
     make signoff NUM_CORES=11 SIGNOFF_J=4 SIGNOFF_RECORD=--record
 
